@@ -1,0 +1,359 @@
+Device access controller specification
+======================================
+
+The device access controller (``dac``) sits between two PCIe root ports and
+the coherent fabric of a confidential-computing server SoC. It answers, for
+every DMA, whether the requester may reach the addressed memory. The SoC has
+four copies, one for each I/O stack. The block is closed flat on the ASAP7 kit
+at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports, registers and tables is in the interface document.
+This document describes how the block is built: its units, caches, pipeline,
+walker, fences, resets, clocks, floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Module
+     - Instance
+     - Job
+   * - ``dac_pipe``
+     - ``u_pipe0``, ``u_pipe1``
+     - One check per cycle on hits, with its nine macros, miss queue, answer
+       buffer, fault-record queue and outstanding-check counters
+   * - ``dac_context_lookup``
+     - in each pipe
+     - Cache index and tag of the requester ID, device entry match
+   * - ``dac_range_match``
+     - in each pipe
+     - Compares the region with the four cached descriptors and the line's span
+   * - ``dac_granule_check``
+     - in each pipe
+     - Two-way tag match, attribute select and world match
+   * - ``dac_miss_queue``
+     - in each pipe
+     - Holds ``MISS_QUEUE_DEPTH`` missed checks for the walker
+   * - ``dac_walker``
+     - ``u_walker``
+     - Walks the tables in memory, fills both pipes, answers missed checks
+   * - ``dac_fence``
+     - ``u_fence``
+     - Clears after reset, invalidates, fences, and grants the fill bus
+   * - ``dac_ring_node``
+     - ``u_ring``
+     - Ring hop, registers, fault-record and answer packets, both crossings
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``dac_sram_256x64``, ``dac_sram_256x32``, ``dac_sram_32x46``,
+``dac_clock_gate``, ``dac_sync``, ``dac_reset_sync`` and ``dac_cdc_fifo``.
+The miss queue depth ``MISS_QUEUE_DEPTH`` (8 to 20, default 16) is the only
+sizing parameter.
+
+Caches
+------
+
+Each pipe holds its own copy of every cache in nine single-port macros. The
+walker writes both copies in the same cycle with the same data, so they are
+always equal. A write takes the macros' slot of that cycle, so no lookup reads
+in a cycle in which a fill or clear is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 14 40
+
+   * - Store
+     - Macro and instance
+     - Index
+     - Word
+   * - Device entries
+     - ``fakeram_256x64``, ``u_context_ram``
+     - ``rid[15:8] ^ rid[7:0]``
+     - Context word
+   * - Range descriptors
+     - 4 x ``fakeram_256x64``, ``u_range_ram0`` to ``u_range_ram3``
+     - context index
+     - Descriptor ``i`` of the cached line, as in memory
+   * - Range tag
+     - ``fakeram7_256x32``, ``u_range_tag_ram``
+     - context index
+     - Range tag word
+   * - Granule words
+     - 2 x ``fakeram_256x64``, ``u_granule_ram0``, ``u_granule_ram1``
+     - ``addr[23:16]``
+     - Level-1 word of way 0 and way 1, as in memory
+   * - Granule tag
+     - ``fakeram_256x64``, ``u_granule_tag_ram``
+     - ``addr[23:16]``
+     - Granule tag word
+   * - Level 0 (walker only)
+     - ``fakeram_32x46``, ``u_walker.u_level0_ram``
+     - ``addr[45:41]``
+     - Level-0 entry, as written over the ring
+
+Context word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``cached``
+     - The word holds a device entry
+   * - 8:1
+     - ``tag``
+     - ``rid[15:8]``, which with the index gives the whole requester ID
+   * - 9
+     - ``device_valid``
+     - The device-table entry's valid bit; a cached invalid device is denied at
+       once
+   * - 13:10
+     - ``world``
+     -
+   * - 21:14
+     - ``line_count``
+     -
+   * - 62:22
+     - ``range_base``
+     - Bits 45:5
+   * - 63
+     - 0
+     -
+
+Range tag word (32 bits): bit 0 ``line_valid``, bit 1 ``first_line`` (the line
+is line 0 of its table), bits 31:2 ``span_end``. The line's span runs from its
+first start, or from region 0 for a first line, to ``span_end`` inclusive.
+``span_end`` is ``first(L + 1) - 1``, or all ones for the last line. An address
+inside the span that no descriptor covers is denied ``NO_RANGE`` without a
+walk. A device with a line count of 0 is cached as a first line with four
+invalid descriptors and a span of all regions.
+
+Granule tag word: bit 0 way 0 valid, bits 22:1 way 0 tag (``addr[45:24]``),
+bit 23 way 1 valid, bits 45:24 way 1 tag, bit 46 ``victim`` (the way that the
+next fill replaces when both are valid), bits 63:47 zero.
+
+Both pipes hold the same contents, so a check may use either copy. The range
+line at a context index always belongs to the device entry at that index,
+because the two are written only together (see fills).
+
+Hit pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Edge
+     - Work
+   * - S0
+     - 0
+     - Request registered at the port (acceptance). Malformed test starts
+   * - S1
+     - 1
+     - Context index and granule set drive the nine macros, which read at this
+       edge
+   * - S2
+     - 2
+     - Read data registered in flip-flops beside each macro
+   * - S3
+     - 3
+     - Ten 30-bit compares (four descriptors, first start, span end), context,
+       range and granule tag matches
+   * - S4
+     - 4
+     - Descriptor select, permission, attribute select by ``addr[15:12]``,
+       world match, verdict or miss
+   * - S5
+     - 5
+     - Answer written to the answer register, or the check written to the miss
+       queue
+
+The bridge takes the answer at edge 6 at the earliest. A check never stalls
+once accepted. Acceptance is stopped instead, one cycle ahead, because
+``req_ready`` comes from a flip-flop.
+
+The verdict of S4 follows the order of the interface document: malformed,
+disabled, context miss, ``NO_DEVICE``, range miss, ``NO_RANGE``,
+``PERMISSION``, granule miss, ``WORLD``, allowed. A check that needs a part
+that missed goes to the miss queue with no fault record. A check denied
+before the part that missed is answered at once.
+
+A hit on the range line needs ``line_valid``, and ``A`` at or above the first
+start (unless ``first_line``) and at or below ``span_end``.
+
+Flow control
+~~~~~~~~~~~~
+
+Each pipe counts the checks in S0 to S4. It raises ``req_ready`` for the next
+edge only when the miss queue, the answer buffer (less one entry kept for the
+walker) and the fault-record queue each have a free entry for every check in
+flight and for one more. The answer buffer has eight entries, so a port
+answers one hit per cycle as long as ``rsp_ready`` stays high. The answer
+register at the port is the buffer's head, loaded when it is empty or when
+``rsp_ready`` is high.
+
+Acceptance also stops while ``hold`` from the fence unit is high and while
+the walker offers an answer to the pipe. The walker's answer is written in the
+first cycle in which S4 holds no check.
+
+Outstanding checks
+~~~~~~~~~~~~~~~~~~
+
+Each pipe keeps two counters of outstanding checks, one for each epoch. A check
+takes the epoch that the fence unit shows at its acceptance edge, and the
+counter of that epoch counts it at that same edge. Its answer decrements the
+counter of its epoch at the edge at which the bridge takes it. Counting the
+accept late would let a fence complete early: the old counter could read zero
+while a check accepted before the fence was still on its way to it.
+
+Misses and the walker
+---------------------
+
+The walker takes one missed check at a time, from the two miss queues in turn.
+A walk always reads all three tables for its check, whichever parts missed:
+
+1. the device-table entry,
+2. if the device is valid and has lines, the range search of the interface
+   document,
+3. if the range allows the access, the level-0 entry from its own macro and,
+   for a table entry, the level-1 word.
+
+The walk's verdict answers the check, through the answer buffer of its pipe,
+so a check never passes through the caches twice. The walker then fills both
+copies from what it read. A check that is denied by a walk fault makes no fill.
+Later checks that wait in a miss queue for the same line are walked in turn.
+Walking every part costs reads on the AXI port but keeps each walk independent
+of the cache state.
+
+Fills
+~~~~~
+
+The walker writes nothing until the walk's last read has returned. It then
+asks the fence unit for the fill bus, and the fence unit grants it once both
+pipes have stopped accepting and hold no check that has yet to read. While
+the walker holds the grant, no invalidate is written. The fill groups follow
+each other in consecutive cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Walk outcome
+     - Writes, in order
+   * - Device not valid
+     - Context word (``device_valid`` 0), range tag cleared
+   * - Device valid, range search done
+     - Context word, descriptors 0 to 3, range tag
+   * - Granule word read (block or table)
+     - Granule tag read into pipe 0's S2 flip-flops, granule word into the
+       chosen way, merged granule tag
+
+A range line is never written without the context word of its device in the
+same group, so a line can never sit under another device's context. The way
+is the one whose tag already matches, else an invalid way, else ``victim``.
+The merged tag word sets the chosen way's valid and tag and flips ``victim``.
+The tag word comes back from pipe 0 over a 47-bit return path, so both ways
+are merged from the current word, never from a copy that another fill has
+changed.
+
+The fill bus carries a read strobe, 64 data bits, an 8-bit index and one write
+enable per macro. It is registered at the walker and again in each pipe beside
+its macro row.
+
+Stale walks
+~~~~~~~~~~~
+
+Every invalidate that the fence unit issues is shown to the walker. A walk
+becomes stale if, between its first read and its grant, an invalidate drops
+its context index or its granule set, drops everything, or software writes
+``DT_BASE`` or a level-0 entry. When the grant arrives, a stale walk releases
+it, writes nothing, and starts again from its first read. Because fills start
+only after the walk's last read, and invalidates wait while the grant is held,
+no invalidate can fall between the stale test and the walk's last write.
+
+Fence and invalidate unit
+-------------------------
+
+The fence unit executes commands from the ring node one at a time, in order,
+and reports each one done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - Action
+   * - ``INV_DEVICE``
+     - Holds both pipes, writes a cleared context word and range tag at the
+       requester's index, then reports done
+   * - ``INV_GRANULE``
+     - Holds both pipes, writes a cleared granule tag word at the set
+   * - ``INV_ALL``
+     - Holds both pipes and clears the context word, range tag and granule tag
+       of all 256 indices, one index a cycle
+   * - ``FENCE``
+     - Flips the epoch, waits until both pipes report no outstanding check of
+       the old epoch, then reports done. One fence is open at a time
+
+After every core reset the fence unit clears all nine macros of both pipes at
+all 256 indices, one index a cycle, and holds ``req_ready`` low until that
+ends, because the macros have no reset. The walker clears its 32 level-0
+entries at the same time.
+
+The fence unit also grants the fill bus to the walker, and holds the pipes
+for it. The grant waits while an invalidate is being written, and invalidates
+wait while the grant is held.
+
+Ring node
+---------
+
+The ring side takes ``WRITE`` and ``READ`` packets for its node, forwards all
+other traffic, and merges its own answers and fault records into the outgoing
+stream, alternating with forwarded packets when both wait. Requests cross to
+the core in one asynchronous FIFO and answers and fault records come back in
+another. The registers live on the core side.
+
+The ring side keeps a list of the requests that it has taken and not yet
+answered (at most four). When it sees the core enter reset it answers each of
+them with ``ERROR`` reason 1, in order, and while the core stays in reset it
+answers new requests the same way.
+
+Fault records leave each pipe's queue in order. The two queues take turns
+into the crossing, and answers to requests go first.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is balanced over all core registers. The macro clock pins are taken off
+the tree during clock tree synthesis and joined to a leaf that arrives about
+25 ps before the registers, which gives the macros' 50 ps hold time about 15 ps
+of slack at the fast corner without hold buffers. The ring domain has its own
+small tree.
+
+Each reset port passes two plain flip-flops in its own domain, so the reset
+inside the block is synchronous to its clock on assertion and release alike.
+Every other flip-flop has a synchronous reset, because the kit's scan
+flip-flops have no asynchronous one. The synchronized reset also gates every
+ready and valid output after its flip-flop. While ``test_mode`` is high the
+synchronizer is bypassed and the reset port acts directly.
+
+Each side learns of the other domain's reset through a two-flop synchronizer.
+While either domain is in reset both FIFOs are held empty on both sides. The
+two FIFOs, the reset indications and the static ``ring_id`` are the only
+signals that cross between the domains.
+
+Clock gates use the kit's ICG cells behind ``dac_clock_gate``, with the test
+enable driven by ``scan_en``. They gate the storage of the miss queue, the
+answer buffer and the fault-record queue, entry by entry.
+
+Full scan uses the kit's scan flip-flops. Chains are stitched after synthesis,
+separately for each clock domain, none longer than 1,000 flip-flops. In the
+``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+10 ns.
