@@ -311,7 +311,7 @@ search below, and reads exactly the lines that it names.
        mid = (lo + hi + 1) / 2          (integer division)
        read line mid
        if first(mid) <= A: lo = mid  else: hi = mid - 1
-   read line lo unless it was the last line read with first(lo) <= A
+   read line lo unless the search has already read it
 
 Line ``L`` is malformed, which gives ``TABLE_ERROR``, when any of these holds:
 
@@ -459,9 +459,11 @@ Error reasons are 1 (the core is in reset, or was reset before it answered) and
 
 A node answers its requests in the order in which it took them, and works on
 one at a time. A write to ``FENCE`` is answered only when the fence is
-complete, so requests behind it wait. A node holds at most four requests that
-are not yet answered. While it holds four, a fifth addressed to it waits at
-``ring_in``, and so does all traffic behind it.
+complete, so requests behind it wait. A node works on at most four requests
+that are not yet answered, and its input buffer holds two more packets. So it
+takes at most six of its own requests at ``ring_in`` before answering one.
+While its input buffer is full, every packet waits at ``ring_in``, whichever
+node it is for.
 
 The ring root must take every packet that reaches it without waiting for
 anything else, or the ring can deadlock.

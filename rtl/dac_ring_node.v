@@ -268,7 +268,8 @@ module dac_ring_node (
   wire [11:0] list_head_offset;
   wire        take;
 
-  assign list_full = list_count[2];
+  // an answer still on its way to ring_out keeps its place in the list count
+  assign list_full = (list_count + {2'b0, local_answer} + {2'b0, out_answer}) >= 3'd4;
   assign list_empty = list_count == 3'd0;
   assign list_head_offset = list_offset[list_head];
   assign list_has_error = ~list_empty & list_error[list_head];
@@ -319,6 +320,10 @@ module dac_ring_node (
   reg  [31:0] second_data;
   reg         answer_head_valid;
   reg  [64:0] answer_head;
+  reg         local_is_answer;
+  reg         out_is_answer;
+  wire        local_answer;
+  wire        out_answer;
   wire        local_load;
   wire        local_fill;
   wire        answer_take;
@@ -365,11 +370,16 @@ module dac_ring_node (
     if (!ring_rst_n) begin
       local_valid <= 1'b0;
       second_valid <= 1'b0;
+      local_is_answer <= 1'b0;
     end else if (local_load) begin
       local_valid <= local_fill;
       second_valid <= answer_take & answer_is_record;
+      local_is_answer <= ~second_valid & (list_has_error | (answer_take & ~answer_is_record));
     end
   end
+
+  assign local_answer = local_valid & local_is_answer;
+  assign out_answer = out_valid & out_is_answer;
 
   always @(posedge ring_clk) begin
     if (local_load && local_fill) begin
@@ -415,8 +425,10 @@ module dac_ring_node (
       out_addr <= 16'd0;
       out_data <= 32'd0;
       prefer_local <= 1'b0;
+      out_is_answer <= 1'b0;
     end else if (out_load) begin
       out_valid <= pick_local | pick_forward;
+      out_is_answer <= pick_local & local_is_answer;
       if (pick_local) begin
         out_op <= local_op;
         out_addr <= local_addr;

@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later from the requirements and the plan alone. Each finding below gives
+the failing case, its severity, the fix now in the specification and the test
+or run that covers it. Bench runs are named by their plusargs
+(``test=fence`` is the run ``+test=fence``). A run named here covers the case
+only as far as the bench record says it passed; misses are listed in the
+project's pending list.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Acceptance at edge 0 and the answer register loaded at edge 5 means
+       the bridge samples at edge 6, so the planned 5-cycle hit and its spare
+       stage did not exist.
+     - serious
+     - A hit takes exactly 6 cycles. A slow compare is answered by removing
+       the S2 flip-flops, never by adding a stage.
+     - ``test=workload``, figure ``hit_latency_cycles``
+   * - R2
+     - A range line or granule word written before its tag lets a lookup
+       between the writes see an old tag over new data (a wrong-world allow,
+       or a denial inside the span). A context replaced before its range tag
+       is cleared gives the same.
+     - serious
+     - Dependent entries are written as one group in consecutive cycles while
+       both pipes are held (context with its range line and tag; granule
+       word with its tag).
+     - ``test=fills``; pipeline model
+   * - R3
+     - Both granule ways share one tag word with no write mask. Two misses in
+       one set fill from stale copies and the second restores an evicted tag
+       over new data.
+     - serious
+     - Read-modify-write of the tag word through pipe 0's S2 flip-flops and a
+       47-bit return path, with both pipes held.
+     - ``test=fills`` (two misses in one set, one port and across ports);
+       pipeline model
+   * - R4
+     - A fence flips the epoch while an accept is still in a registered
+       count. The old counter reads zero and the fence completes before the
+       earlier check has answered.
+     - serious
+     - Accepts are counted at their own edge, answers when taken.
+     - ``test=fence`` (accept in the cycle before the fence); pipeline model
+   * - R5
+     - A registered ``rsp_ready`` lets the next answer overwrite one still on
+       the port, or halves the answer rate.
+     - serious
+     - Ready inputs of output channels load their output register directly.
+     - ``test=random_ready``
+   * - R6
+     - A ready output from a synchronously reset flip-flop stays high at the
+       first edge of reset, so a transfer is accepted and dropped.
+     - serious
+     - Every ready and valid output is gated after its flip-flop with the
+       synchronized reset. Clocks run during reset.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R7
+     - The macros have no reset. After power-up or a core reset, stale valid
+       bits can allow a DMA, and the two pipes' copies can differ.
+     - serious
+     - All 256 indices of every macro, and the level-0 entries, are cleared
+       after every core reset, with ``req_ready`` low until the clear ends.
+     - ``test=core_reset`` (an address cached before the reset, checked in the
+       first cycle after); gate simulation from random starts
+   * - R8
+     - An invalidate that aborts a fill halfway leaves an old tag over new
+       descriptors or words.
+     - serious
+     - A fill starts only after the walk's last read, and no invalidate is
+       written while the walker holds the fill bus.
+     - ``test=invalidate``; message model
+   * - R9
+     - Every check denied at two per cycle against a ring that drains about
+       67 million records a second drops records, and one device can hide
+       another's faults.
+     - serious
+     - No record is dropped. Equal consecutive records merge with a repeat
+       count, and a port stops accepting when its record queue could not take
+       a record for every check in flight.
+     - ``test=flood``
+   * - R10
+     - Every invalidate restarts the walk in progress, so a burst of
+       invalidates starves the walker.
+     - minor
+     - A walk is stale only if an invalidate drops its own context index or
+       granule set, drops everything, or a table base changes.
+     - ``test=invalidate`` (burst during walks)
+   * - R11
+     - The answer buffer stops acceptance only when full, leaving the checks
+       in flight and the walker's answer without a slot.
+     - minor
+     - Credits for every check in flight, and one entry kept for the walker.
+     - ``test=random_ready`` (long ``rsp_ready`` low periods)
+   * - R12
+     - A macro clock 60 ps late makes every macro input miss hold by about
+       70 ps at the fast corner.
+     - serious
+     - The macro clock leaf arrives about 25 ps before the registers.
+     - routed run: hold at the fast corner and the hold cells on macro inputs
+       (not yet run)
+   * - R13
+     - A bit-level count gives about 22,000 instances, and the miss queue
+       depth moves it by about 3,800 over its range, so no setting reaches
+       50,000.
+     - serious
+     - The depth is set from the first synthesis count, and the planned size
+       is corrected if the count confirms this. No logic is added to reach a
+       size.
+     - first synthesis count in the run records
+   * - R14
+     - Wide M7 cannot fit between reserved tracks (0.160 um gap against
+       0.304 um needed), so default grid stacks cross reserved tracks.
+     - minor
+     - Single-width V6 and V7 stacks on the free tracks only.
+     - floorplan check on the placed database; reserved-track check on the
+       routed database (not yet run)
+   * - R15
+     - A 16 um bump pad cannot be drawn on M9 (2 um maximum width).
+     - minor
+     - Each bump is modelled as voltage sources on the M9 straps inside a
+       16 um square.
+     - ``ir`` check with those sources (not yet run)
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Devices X and Y share context index i. A range-only fill for X that
+       is written after a context fill for Y leaves X's descriptors under Y's
+       context, so Y is judged by X's ranges.
+     - serious
+     - Every walk reads the device entry again, and a range line is written
+       only in one group with the context word of its own device.
+     - ``test=fills`` (two devices on one index); message model
+   * - S2
+     - An invalidate that arrives between two fill groups of one walk lets a
+       granule word read before the invalidate into the cache, after the
+       invalidate has completed.
+     - serious
+     - Fills start only after the walk's last read, the stale test is made
+       at the grant, and invalidates wait until the walk's last write has
+       reached both copies.
+     - ``test=invalidate``; message model
+   * - S3
+     - An asynchronous reset assertion reaches the port gates and the
+       synchronously reset flip-flops untimed, so the bridge can see
+       ``req_ready`` change inside its setup window.
+     - serious
+     - Each reset passes two plain flip-flops in its own domain, so it is
+       synchronous on assertion and release. Port gates and internal resets
+       use that output.
+     - static timing of the gate paths; ``test=core_reset``,
+       ``test=ring_reset``
+   * - S4
+     - A core reset alone loses a ring access or an open fence that was
+       already in progress, and the ring root waits for ever.
+     - serious
+     - The ring side keeps a list of requests that it has taken and not yet
+       answered, and answers each with ``ERROR`` reason 1 when the core
+       reset is seen.
+     - ``test=core_reset``; message model
