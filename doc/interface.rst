@@ -444,7 +444,8 @@ Its own packets are sent with its ``ring_id`` in ``addr[15:12]``.
    * - 5
      - ``FENCE_DONE``
      - node
-     - Answer to a write to ``FENCE``; ``data`` is the written sequence number
+     - Answer to a write to ``FENCE``; ``addr`` as requested, ``data`` is the
+       written sequence number
    * - 6
      - ``FAULT``
      - node
