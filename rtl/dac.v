@@ -1,5 +1,5 @@
 module dac #(
-  parameter MISS_QUEUE_DEPTH = 16,
+  parameter MISS_QUEUE_DEPTH = 20,
   parameter SCAN_CHAINS = 16
 ) (
   input  wire                   clk,

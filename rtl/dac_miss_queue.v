@@ -1,5 +1,5 @@
 module dac_miss_queue #(
-  parameter MISS_QUEUE_DEPTH = 16
+  parameter MISS_QUEUE_DEPTH = 20
 ) (
   input  wire        clk,
   input  wire        rst_n,

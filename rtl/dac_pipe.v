@@ -1,6 +1,6 @@
 module dac_pipe #(
   parameter PIPE = 0,
-  parameter MISS_QUEUE_DEPTH = 16
+  parameter MISS_QUEUE_DEPTH = 20
 ) (
   input  wire        clk,
   input  wire        rst_n,

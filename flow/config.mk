@@ -1,0 +1,46 @@
+export DESIGN_NAME = dac
+export PLATFORM    = asap7
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE      ?= $(FLOW_DIR)/sdc/dac.sdc
+
+# synthesis, cell list and scan
+-include $(FLOW_DIR)/synthesis.mk
+
+# macros
+DAC_MACROS = fakeram_256x64 fakeram7_256x32 fakeram_32x46
+export ADDITIONAL_LEFS := $(sort $(ADDITIONAL_LEFS) \
+  $(foreach macro,$(DAC_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef))
+export ADDITIONAL_LIBS := $(sort $(ADDITIONAL_LIBS) \
+  $(foreach macro,$(DAC_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib))
+
+# corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+include $(FLOW_DIR)/outline.mk
+export FOOTPRINT_TCL        = $(FLOW_DIR)/scripts/floorplan.tcl
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+ifneq ($(wildcard $(FLOW_DIR)/scripts/scan_swap.tcl),)
+export POST_FLOORPLAN_TCL  ?= $(FLOW_DIR)/scripts/scan_swap.tcl
+endif
+
+# power grid
+export PDN_TCL      = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
+
+# placement
+export PLACE_DENSITY     = 0.55
+export GPL_TIMING_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
