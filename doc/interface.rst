@@ -564,9 +564,11 @@ Fault records
 Every denied check makes a fault record, or is counted into one. A record
 holds the port, the requester ID, the fault code, the direction, the 4 KB page
 ``addr[45:12]`` and a repeat count. A denial is counted into the newest record
-of its port that has not yet entered the ring crossing, when requester, code,
-direction and page are equal and the count is below 255. Otherwise it opens a
-record with count 1. Records of one port leave in the order of their first
+of its port when that record still waits in the port's queue behind the one
+being handed to the ring node, when requester, code, direction and page are
+equal, and when the count is below 255. Otherwise it opens a record with
+count 1. The record being handed over never changes, so an equal denial that
+finds no other record waiting opens a second one. Records of one port leave in the order of their first
 denial, and are never dropped except by a reset. Because the block stops
 accepting checks when it cannot store their records, a flood of denials is
 slowed to the ring's rate.

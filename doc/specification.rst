@@ -164,8 +164,9 @@ Hit pipeline
      - Read data registered in flip-flops beside each macro
    * - S3
      - 3
-     - Ten 30-bit compares (four descriptors, first start, span end), context,
-       range and granule tag matches
+     - Nine 30-bit compares (start and end of four descriptors, span end;
+       the first start is descriptor 0's start), context, range and granule tag
+       matches
    * - S4
      - 4
      - Descriptor select, permission, attribute select by ``addr[15:12]``,
@@ -226,7 +227,10 @@ A walk always reads all three tables for its check, whichever parts missed:
    for a table entry, the level-1 word.
 
 The walk's verdict answers the check, through the answer buffer of its pipe,
-so a check never passes through the caches twice. The walker then fills both
+so a check never passes through the caches twice. A walk that fills answers
+when its fill is granted and found fresh, so a stale walk never answers twice.
+A walk that ends in ``BUS_ERROR`` or ``TABLE_ERROR`` writes nothing and answers
+at once. The walker then fills both
 copies from what it read. A check that is denied by a walk fault makes no fill.
 Later checks that wait in a miss queue for the same line are walked in turn.
 Walking every part costs reads on the AXI port but keeps each walk independent
@@ -255,8 +259,10 @@ each other in consecutive cycles:
      - Granule tag read into pipe 0's S2 flip-flops, granule word into the
        chosen way, merged granule tag
 
-A range line is never written without the context word of its device in the
-same group, so a line can never sit under another device's context. The way
+The granule tag read goes first, so that its return latency is hidden behind
+the context and range beats. A range line is never written without the context
+word of its device in the same group, so a line can never sit under another
+device's context. The way
 is the one whose tag already matches, else an invalid way, else ``victim``.
 The merged tag word sets the chosen way's valid and tag and flips ``victim``.
 The tag word comes back from pipe 0 over a 47-bit return path, so both ways
@@ -344,14 +350,20 @@ flip-flops have no asynchronous one. The synchronized reset also gates every
 ready and valid output after its flip-flop. While ``test_mode`` is high the
 synchronizer is bypassed and the reset port acts directly.
 
-Each side learns of the other domain's reset through a two-flop synchronizer.
-While either domain is in reset both FIFOs are held empty on both sides. The
+Each domain raises a flag while it is in reset. The other domain echoes the
+flag back through a two-flop synchronizer, and the flag falls only after the
+echo has been seen for seven cycles of its own clock, so even a reset of one
+cycle is seen by the other side. A side clears its FIFO pointers only while the
+other side is known to be holding its own, so neither side can read a pointer
+that the other has just cleared. The ring side's view of the core reset drives
+both the ``ERROR`` answers and the FIFO clear, so the two always agree. The
 two FIFOs, the reset indications and the static ``ring_id`` are the only
 signals that cross between the domains.
 
 Clock gates use the kit's ICG cells behind ``dac_clock_gate``, with the test
 enable driven by ``scan_en``. They gate the storage of the miss queue, the
-answer buffer and the fault-record queue, entry by entry.
+answer buffer, the fault-record queue and the crossing FIFOs entry by entry,
+and the S2 flip-flops of each macro by its read.
 
 Full scan uses the kit's scan flip-flops. Chains are stitched after synthesis,
 separately for each clock domain, none longer than 1,000 flip-flops. In the
