@@ -5,6 +5,7 @@ SIGNOFF := signoff run signoff/dac.toml
 
 include flow/flow.mk
 -include model/model.mk
+include flow/test.mk
 
 .PHONY: ci test bench coverage early checks signoff
 
@@ -29,6 +30,7 @@ checks: place
 		dac-check-netlist DAC_NETLIST=$(CURDIR)/build/dac/1_synth.v
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/dac/orfs \
 		dac-check-netlist-case
+	$(MAKE) reset-sim reset-sim-bad
 
 ci: test place early checks
 

@@ -261,6 +261,8 @@ module dac_ring_node (
   reg  [1:0]  list_tail;
   reg  [2:0]  list_count;
   wire        list_full;
+  wire        local_answer;
+  wire        out_answer;
   wire        list_empty;
   wire        list_has_error;
   wire        list_waits;
@@ -322,8 +324,6 @@ module dac_ring_node (
   reg  [64:0] answer_head;
   reg         local_is_answer;
   reg         out_is_answer;
-  wire        local_answer;
-  wire        out_answer;
   wire        local_load;
   wire        local_fill;
   wire        answer_take;
