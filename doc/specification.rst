@@ -369,3 +369,138 @@ Full scan uses the kit's scan flip-flops. Chains are stitched after synthesis,
 separately for each clock domain, none longer than 1,000 flip-flops. In the
 ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
 10 ns.
+
+Floorplan
+---------
+
+The outline is set from the synthesized area at 50% starting utilization and
+an aspect ratio of about 1.4 to 1. The first full synthesis gave 4,390 um2 of
+standard cells and 12,006 um2 of macros (16 x 702.2, 2 x 351.1 and 1 x 68.1).
+Their sum of 16,396 um2 at 50% needs 32,792 um2. The height comes in whole
+rows of 0.27 um and is chosen so that the M4 track grid is symmetric about the
+centre line, so both macro rows land on tracks. This gives a die of 213.084 by
+154.440 um (1.38 to 1), with the core one row inside the south and north
+edges. The outline is frozen with the RTL.
+
+.. code-block:: text
+
+    north   ring, ring_clk, ring_rst_n, ring_id        scan, test_mode
+           +------------------------------------------------------+
+           | r0 : r1 | r2 : r3 | rt : g0 | g1 : gt | cx   pipe 1 row   |
+    check1 |------------------------------------------------------|
+     clk   |  pipe logic             walker, fence, ring node,     |  axi
+    rst_n  |                         level-0 macro (east)          |
+    check0 |------------------------------------------------------|
+           | r0 : r1 | r2 : r3 | rt : g0 | g1 : gt | cx   pipe 0 row   |
+           +------------------------------------------------------+
+
+Each pipe's nine macros stand in one row flush with its outer edge, pipe 0 at
+the south and pipe 1 at the north as its mirror image. From west to east they
+are range 0 to 3, range tag, granule 0 and 1, granule tag and context, so the
+range macros that feed the compares lie nearest the check ports. The fakeram
+pins are all on one vertical edge on M4. Neighbours pair up with their pin
+edges facing a shared 10.8 um channel (marked ``:`` above): range 0 with
+range 1, range 2 with range 3, range tag with granule 0, and granule 1 with
+granule tag. Pairs meet back to back, and the context macro faces east. The channels carry soft placement
+blockages, so the placer leaves them mostly to the macro wiring. The level-0
+macro stands at the centre line 20 um in from the east edge, pins east, near
+the walker and the AXI pins. Macros keep a halo of 1.08 um, the tap cells'
+row cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``check0_*``
+     - west
+     - M4
+     - lower half of the middle band
+   * - ``check1_*``
+     - west
+     - M4
+     - upper half, mirrored from ``check0_*``
+   * - ``clk``, ``rst_n``
+     - west
+     - M4
+     - centre, beside the check-port registers
+   * - ``axi_*``
+     - east
+     - M4
+     - middle band
+   * - ``ring_*``, ``ring_id``, ``ring_clk``, ``ring_rst_n``
+     - north
+     - M5
+     - over the east 48 um of pipe 1's row
+   * - ``scan_*``, ``test_mode``
+     - north
+     - M5
+     - east of the ring pins
+
+Signals route on M2 to M7. Every third M7 track over the whole die is kept free
+of metal for the SoC's I/O spine by one routing obstruction of one wire width
+per track (1,110 of 3,329 tracks, counted from the first track at the die's
+west edge). The power grid has M1 and M2 rails, M5 and M6 straps (5.4 um
+pitch), extra M5 straps over the macros that join their M4 supply pins, and
+M8 and M9 straps of 1.6 um whose M9 straps are the block's supply pins. Wide
+M7 does not fit between reserved tracks, so M6 reaches M8 through stacks of a
+32 nm M7 landing with three V6 and three V7 cuts, one every 2.16 um and only
+on free tracks.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Period, ``func``
+     - 1.176 ns for ``clk``, 5.0 ns for ``ring_clk``
+   * - Period, ``shift``
+     - 10 ns for both clocks
+   * - Uncertainty
+     - 35 ps setup, 8 ps hold, all clocks and modes
+   * - Derates
+     - 5% early and late on cells and nets, 10% on the macros, which have a
+       typical view only
+   * - Check ports
+     - 470 ps input and output delay on ``clk``
+   * - AXI port
+     - 650 ps input and output delay on ``clk``, 10 fF load
+   * - Ring ports
+     - 2.5 ns input and output delay on ``ring_clk``
+   * - Port driver and load
+     - ``BUFx4_ASAP7_75t_R``, 5 fF unless stated
+   * - Crossings, resets, ``ring_id``
+     - one ``clk`` period as a maximum delay, no hold check
+   * - Corners
+     - SS for setup and hold, FF for hold, TT for power
+   * - Size
+     - about 31,000 placed cells and 19 macros (the plan's 50,000 corrected
+       after synthesis)
+   * - IR drop
+     - 3% per rail
+
+The hit path has one 1.141 ns cycle (the period less the setup uncertainty)
+for each stage. The macro's clock-to-data of 218 ps, 240 ps with its derate,
+leaves about 800 ps to reach the S2 flip-flops beside each macro, and the
+30-bit compare of S3 needs about 470 ps. At placement with ideal clocks the
+worst setup slack was +97 ps.
+
+Cell list and threshold voltages
+--------------------------------
+
+A script builds the approved list from the kit's Liberty at build time. It
+removes AND-OR and OR-AND cells with a three-input group (found from each
+cell's function, not its name), full and half adders, majority cells,
+three-input XOR and XNOR, and the weakest drive of every function that has a
+stronger one, inverters excepted. Of 606 cells, 363 are approved. The list binds
+synthesis, repair, clock tree and hold fixing. Synthesis maps flip-flops to
+RVT and logic to LVT. Later repair may use SLVT where a path needs it, and a
+project script holds the final netlist to the list and to at most 25% SLVT.
+Every flip-flop maps to ``DFFHQNx2``, whose scan twin ``SDFHx2`` replaces it at
+the floorplan, because the weakest drives ``DFFHQNx1`` and ``SDFHx1`` are off
+the list and ``DFFHQx4`` has no scan twin.
