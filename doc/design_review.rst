@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, and
 again later from the requirements and the plan alone. Each finding below gives
 the failing case, its severity, the fix now in the specification and the test
 or run that covers it. Bench runs are named by their plusargs
-(``test=fence`` is the run ``+test=fence``). A run named here covers the case
+(``test=fences`` is the run ``+test=fences``). A run named here covers the case
 only as far as the bench record says it passed; misses are listed in the
 project's pending list.
 
@@ -38,7 +38,7 @@ Findings of the first review
      - Dependent entries are written as one group in consecutive cycles while
        both pipes are held (context with its range line and tag; granule
        word with its tag).
-     - ``test=fills``; pipeline model
+     - ``test=misses``; pipeline model
    * - R3
      - Both granule ways share one tag word with no write mask. Two misses in
        one set fill from stale copies and the second restores an evicted tag
@@ -46,7 +46,7 @@ Findings of the first review
      - serious
      - Read-modify-write of the tag word through pipe 0's S2 flip-flops and a
        47-bit return path, with both pipes held.
-     - ``test=fills`` (two misses in one set, one port and across ports);
+     - ``test=misses`` (two misses in one set, one port and across ports);
        pipeline model
    * - R4
      - A fence flips the epoch while an accept is still in a registered
@@ -54,13 +54,13 @@ Findings of the first review
        earlier check has answered.
      - serious
      - Accepts are counted at their own edge, answers when taken.
-     - ``test=fence`` (accept in the cycle before the fence); pipeline model
+     - ``test=fences`` (accept in the cycle before the fence); pipeline model
    * - R5
      - A registered ``rsp_ready`` lets the next answer overwrite one still on
        the port, or halves the answer rate.
      - serious
      - Ready inputs of output channels load their output register directly.
-     - ``test=random_ready``
+     - ``test=backpressure``
    * - R6
      - A ready output from a synchronously reset flip-flop stays high at the
        first edge of reset, so a transfer is accepted and dropped.
@@ -82,7 +82,7 @@ Findings of the first review
      - serious
      - A fill starts only after the walk's last read, and no invalidate is
        written while the walker holds the fill bus.
-     - ``test=invalidate``; message model
+     - ``test=invalidates``; message model
    * - R9
      - Every check denied at two per cycle against a ring that drains about
        67 million records a second drops records, and one device can hide
@@ -91,20 +91,20 @@ Findings of the first review
      - No record is dropped. Equal consecutive records merge with a repeat
        count, and a port stops accepting when its record queue could not take
        a record for every check in flight.
-     - ``test=flood``
+     - ``test=floods``
    * - R10
      - Every invalidate restarts the walk in progress, so a burst of
        invalidates starves the walker.
      - minor
      - A walk is stale only if an invalidate drops its own context index or
        granule set, drops everything, or a table base changes.
-     - ``test=invalidate`` (burst during walks)
+     - ``test=invalidates`` (burst during walks)
    * - R11
      - The answer buffer stops acceptance only when full, leaving the checks
        in flight and the walker's answer without a slot.
      - minor
      - Credits for every check in flight, and one entry kept for the walker.
-     - ``test=random_ready`` (long ``rsp_ready`` low periods)
+     - ``test=backpressure`` (long ``rsp_ready`` low periods)
    * - R12
      - A macro clock 60 ps late makes every macro input miss hold by about
        70 ps at the fast corner.
@@ -120,14 +120,15 @@ Findings of the first review
      - The depth is set from the first synthesis count, and the planned size
        is corrected if the count confirms this. No logic is added to reach a
        size.
-     - first synthesis count in the run records
+     - run records P1 and P2: 29,228 and 30,570 placed cells; depth set to 20
    * - R14
      - Wide M7 cannot fit between reserved tracks (0.160 um gap against
        0.304 um needed), so default grid stacks cross reserved tracks.
      - minor
      - Single-width V6 and V7 stacks on the free tracks only.
-     - floorplan check on the placed database; reserved-track check on the
-       routed database (not yet run)
+     - floorplan check on the placed database (run P2: no supply shape on a
+       reserved track); reserved-track check on the routed database (not yet
+       run)
    * - R15
      - A 16 um bump pad cannot be drawn on M9 (2 um maximum width).
      - minor
@@ -154,7 +155,7 @@ Findings of the second review
      - serious
      - Every walk reads the device entry again, and a range line is written
        only in one group with the context word of its own device.
-     - ``test=fills`` (two devices on one index); message model
+     - ``test=misses`` (two devices on one index); message model
    * - S2
      - An invalidate that arrives between two fill groups of one walk lets a
        granule word read before the invalidate into the cache, after the
@@ -163,7 +164,7 @@ Findings of the second review
      - Fills start only after the walk's last read, the stale test is made
        at the grant, and invalidates wait until the walk's last write has
        reached both copies.
-     - ``test=invalidate``; message model
+     - ``test=invalidates``; message model
    * - S3
      - An asynchronous reset assertion reaches the port gates and the
        synchronously reset flip-flops untimed, so the bridge can see
