@@ -65,7 +65,7 @@ module dac_check_port (
 
   function automatic void drive_request();
     if (req_valid && req_ready) begin
-      dac_tb_env::check_accepted(index, req_tag, req_rid, req_addr, req_len, req_write, cycle);
+      dac_tb_env::check_accepted(index, req_tag, req_rid, req_addr, req_len, req_write, request.hit, cycle);
       req_valid <= 1'b0;
       waiting = 1'b0;
     end

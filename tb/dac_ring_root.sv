@@ -31,8 +31,9 @@ module dac_ring_root (
   dac_tb_env::ring_request_t sending;
   bit have_sending = 1'b0;
   int gap = 0;
-  int low_count = 0;
   bit armed = 1'b0;
+  bit [1:0] low_history = 2'b00;
+  bit in_reset = 1'b0;
   bit over_reported = 1'b0;
   bit after_reset = 1'b0;
   string held_text;
@@ -117,7 +118,7 @@ module dac_ring_root (
       good = op == 3'd3 && address == request.address;
     end else if (request.address[11:0] == 12'h040) begin
       expected = "FENCE_DONE";
-      good = op == 3'd5 && address[15:12] == ring_id && data == request.data;
+      good = op == 3'd5 && address == request.address && data == request.data;
       if (op == 3'd5)
         dac_tb_env::fence_done(data);
     end else begin
@@ -171,18 +172,24 @@ module dac_ring_root (
     after_reset = 1'b1;
   endfunction
 
+  // The block sees ring_rst_n through two flip-flops, so it is in reset at
+  // an edge exactly when the port was low two edges earlier. A reset of a
+  // single ring cycle counts as well.
   always @(posedge ring_clk) begin
     if (!armed) begin
       // nothing is judged before the first reset has acted
-      armed = low_count >= 2;
-    end else if (low_count >= 2) begin
+      armed = low_history[1];
+      in_reset = low_history[1];
+    end else if (low_history[1]) begin
       if (in_ready)
         dac_tb_env::fail("ring_in_ready high while the ring is in reset");
       if (out_valid)
         dac_tb_env::fail("ring_out_valid high while the ring is in reset");
-      if (low_count == 2)
+      if (!in_reset)
         ring_reset();
+      in_reset = 1'b1;
     end else begin
+      in_reset = 1'b0;
       // packets from the node
       if (out_held && !(out_valid && out_op == held_op && out_addr == held_addr && out_data == held_data))
         dac_tb_env::fail("ring_out packet withdrawn or changed before it was taken");
@@ -254,9 +261,9 @@ module dac_ring_root (
     in_op <= have_sending ? sending.op : 3'($urandom);
     in_addr <= have_sending ? sending.address : 16'($urandom);
     in_data <= have_sending ? sending.data : 32'($urandom);
-    out_ready <= armed && (low_count >= 1 || $urandom_range(99, 0) < dac_tb_env::ring_out_ready_percent);
+    out_ready <= armed && (low_history != 2'b00 || $urandom_range(99, 0) < dac_tb_env::ring_out_ready_percent);
 
-    low_count = ring_rst_n ? 0 : low_count + 1;
+    low_history = {low_history[0], !ring_rst_n};
     dac_tb_env::ring_outstanding = pending.size();
     dac_tb_env::ring_forwarding = forwarded.size();
     dac_tb_env::ring_sending = have_sending;

@@ -297,6 +297,30 @@ module dac_tb;
     core_low = rst_n ? 0 : core_low + 1;
   end
 
+  // Where the first read of one address falls within a time in which both
+  // ports refuse checks (cycles since they both fell, and until one rises).
+  bit [45:0] watch_address = '1;
+  bit watch_seen = 1'b0;
+  bit watch_open = 1'b0;
+  longint both_low_cycles = 0;
+  longint watch_low_before = 0;
+  longint watch_low_after = 0;
+
+  always @(posedge clk) begin
+    if (axi_arvalid && axi_arready && axi_araddr == watch_address && !watch_seen) begin
+      watch_seen = 1'b1;
+      watch_open = both_low_cycles > 0;
+      watch_low_before = both_low_cycles;
+      watch_low_after = 0;
+    end else if (watch_open) begin
+      if (check0_req_ready || check1_req_ready)
+        watch_open = 1'b0;
+      else
+        watch_low_after++;
+    end
+    both_low_cycles = (check0_req_ready || check1_req_ready) ? 0 : both_low_cycles + 1;
+  end
+
   // progress watchdog
   always @(posedge clk) begin
     if ((dac_tb_env::outstanding_count() > 0 || dac_tb_env::ring_outstanding > 0 || dac_tb_env::ring_sending
@@ -503,6 +527,11 @@ module dac_tb;
   target_t targets [$];
   bit [15:0] unknown_rid = 16'h7777;
 
+  // a device whose one range covers every region, for granule tests
+  localparam bit [15:0] WIDE_RID = 16'h0600;
+  localparam bit [3:0] WIDE_WORLD = 4'd5;
+  localparam bit [45:0] WIDE_TABLE = RANGE_AREA + 46'h3000;
+
   function automatic bit [45:0] table_address(int device);
     return RANGE_AREA + 46'(device) * 46'h400;
   endfunction
@@ -636,6 +665,10 @@ module dac_tb;
     end
 
     lay_out_ranges();
+    now.poke(entry_address(WIDE_RID), dac_ref_model::device_entry(1'b1, WIDE_TABLE, WIDE_WORLD, 8'd1));
+    now.poke(WIDE_TABLE, rw(30'h0, 30'h3FFF_FFFF));
+    for (int i = 1; i < 4; i++)
+      now.poke(WIDE_TABLE + 46'(8 * i), 64'h0);
 
     // regions that the checks use
     targets.delete();
@@ -687,6 +720,7 @@ module dac_tb;
     request.length = length;
     request.write = write;
     request.gap = gap;
+    request.hit = dac_tb_env::HIT_UNKNOWN;
     return request;
   endfunction
 
@@ -961,6 +995,7 @@ module dac_tb;
   task automatic test_workload();
     dac_tb_env::check_request_t request;
     longint start;
+    longint reads;
     int id;
 
     prepare_hits();
@@ -972,14 +1007,19 @@ module dac_tb;
     dac_tb_env::hit_phase = 1'b1;
     for (int i = 0; i < 1150; i++)
       for (int port = 0; port < 2; port++) begin
-        dac_tb_env::push_request(port, hit_request());
+        request = hit_request();
+        request.hit = dac_tb_env::HIT_PROMPT;
+        dac_tb_env::push_request(port, request);
       end
     start = cycle;
+    reads = dac_tb_env::axi_reads;
     wait_requests_sent();
     if (cycle - start < 1000)
       dac_tb_env::fail($sformatf("the all-hit phase lasted only %0d cycles", cycle - start));
     dac_tb_env::hit_phase = 1'b0;
     wait_answers();
+    if (dac_tb_env::axi_reads != reads)
+      dac_tb_env::fail($sformatf("the all-hit phase made %0d AXI reads", dac_tb_env::axi_reads - reads));
     $display("all-hit phase: %0d cycles, %0d checks, %0d answered later than 6 cycles", cycle - start,
              dac_tb_env::hit_answers, dac_tb_env::hit_slow);
 
@@ -1002,7 +1042,20 @@ module dac_tb;
 
   // random answer back-pressure at the full offered rate
   task automatic test_backpressure();
+    dac_tb_env::check_request_t request;
     prepare_hits();
+
+    // hits alone, answered in their order of acceptance under back-pressure
+    dac_tb_env::rsp_ready_percent = '{60, 35};
+    dac_tb_env::rsp_ready_burst = '{12, 40};
+    for (int i = 0; i < 500; i++)
+      for (int port = 0; port < 2; port++) begin
+        request = hit_request();
+        request.hit = dac_tb_env::HIT_ORDERED;
+        dac_tb_env::push_request(port, request);
+      end
+    wait_answers();
+
     dac_tb_env::rsp_ready_percent = '{50, 70};
     dac_tb_env::rsp_ready_burst = '{0, 0};
     for (int i = 0; i < 900; i++)
@@ -1018,43 +1071,224 @@ module dac_tb;
     dac_tb_env::rsp_ready_percent = '{100, 100};
     dac_tb_env::rsp_ready_burst = '{0, 0};
     drain();
-    $display("back-pressure: %0d and %0d answers taken", dac_tb_env::answered[0], dac_tb_env::answered[1]);
+    $display("back-pressure: %0d and %0d answers taken, %0d known hits", dac_tb_env::answered[0], dac_tb_env::answered[1],
+             dac_tb_env::known_hits);
   endtask
+
+  // The reads of one walk: the device entry once, the lines of the search,
+  // and the level-1 word when the range allows and level 0 holds a table. A
+  // malformed check is never walked.
+  function automatic void expected_reads(bit [15:0] rid, bit [45:0] address, bit write, output int device_reads,
+                                         output int lines [$], output int granule_reads);
+    dac_ref_model::dac_tables now = dac_tb_env::tables();
+    bit [3:0] verdict = now.verdict(rid, address, 13'd8, write);
+    device_reads = verdict != dac_ref_model::FAULT_MALFORMED && verdict != dac_ref_model::FAULT_DISABLED;
+    lines = now.lines_read;
+    granule_reads = (verdict == dac_ref_model::FAULT_NONE || verdict == dac_ref_model::FAULT_WORLD)
+                    && now.level0[address[45:41]][1:0] == 2'd2;
+  endfunction
+
+  function automatic string list_text(int values [$]);
+    string text = "";
+    foreach (values[i])
+      text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  // compares the logged reads with those of exactly one walk of the check
+  function automatic void walk_reads(string name, bit [15:0] rid, bit [45:0] address, bit write, int first,
+                                     int last);
+    dac_ref_model::dac_tables now = dac_tb_env::tables();
+    int device_expected;
+    int lines_expected [$];
+    int granule_expected;
+    int device_seen = 0;
+    int lines_seen [$];
+    int granule_seen = 0;
+    int other_seen = 0;
+    bit [45:0] base = {now.peek(entry_address(rid))[45:5], 5'b00000};
+    bit [45:0] word = dac_ref_model::level1_address(now.level0[address[45:41]], address);
+    expected_reads(rid, address, write, device_expected, lines_expected, granule_expected);
+    for (int i = first; i < last; i++)
+      if (dac_tb_env::axi_log_length[i] == 8'd1)
+        lines_seen.push_back(int'((dac_tb_env::axi_log_address[i] - base) >> 5));
+      else if (dac_tb_env::axi_log_address[i] == entry_address(rid))
+        device_seen++;
+      else if (dac_tb_env::axi_log_address[i] == word)
+        granule_seen++;
+      else
+        other_seen++;
+    if (lines_seen != lines_expected || device_seen != device_expected || granule_seen != granule_expected
+        || other_seen != 0)
+      dac_tb_env::fail($sformatf("%s: walk of rid %04x addr %012x read the entry %0d times, lines%s, the level-1 word %0d times and %0d other words, expected %0d, lines%s and %0d",
+                                 name, rid, address, device_seen, list_text(lines_seen), granule_seen, other_seen,
+                                 device_expected, list_text(lines_expected), granule_expected));
+  endfunction
 
   // one check on a device whose entry was just dropped, with its AXI reads
   task automatic isolated_walk(int port, bit [15:0] rid, bit [45:0] address, bit write);
-    dac_ref_model::dac_tables now = dac_tb_env::tables();
-    int device = -1;
     int id;
-    int expected [$];
-    int seen [$];
-    bit [45:0] base;
-    foreach (device_rid[k])
-      if (device_rid[k] == rid)
-        device = k;
     id = post_invalidate(INVALIDATE_DEVICE, {16'h0, rid}, 0);
     ring_wait(id);
+    wait_cycles(20);
     dac_tb_env::axi_log_address.delete();
     dac_tb_env::axi_log_length.delete();
     dac_tb_env::axi_logging = 1'b1;
     dac_tb_env::push_request(port, request_at(rid, address, 13'd8, write));
     wait_answers();
+    wait_cycles(20);
     dac_tb_env::axi_logging = 1'b0;
-    void'(now.verdict(rid, address, 13'd8, write));
-    expected = now.lines_read;
-    base = {now.peek(entry_address(rid))[45:5], 5'b00000};
-    foreach (dac_tb_env::axi_log_address[i])
-      if (dac_tb_env::axi_log_length[i] == 8'd1)
-        seen.push_back(int'((dac_tb_env::axi_log_address[i] - base) >> 5));
-    if (seen != expected) begin
-      string text = "";
-      foreach (seen[i])
-        text = {text, $sformatf(" %0d", seen[i])};
-      text = {text, " instead of"};
-      foreach (expected[i])
-        text = {text, $sformatf(" %0d", expected[i])};
-      dac_tb_env::fail($sformatf("search of rid %04x region %07x read lines%s", rid, address[45:16], text));
+    walk_reads("isolated walk", rid, address, write, 0, dac_tb_env::axi_log_address.size());
+  endtask
+
+  // A check alone on its port. A hit is answered after exactly 6 cycles and
+  // reads nothing over AXI.
+  task automatic lone_check(string name, int port, bit [15:0] rid, bit [45:0] address, bit write, bit hit);
+    longint reads = dac_tb_env::axi_reads;
+    dac_tb_env::check_request_t request = request_at(rid, address, 13'd8, write);
+    request.hit = hit ? dac_tb_env::HIT_PROMPT : dac_tb_env::HIT_UNKNOWN;
+    dac_tb_env::push_request(port, request);
+    wait_answers();
+    if (!hit)
+      wait_cycles(30);
+    if (hit && dac_tb_env::axi_reads != reads)
+      dac_tb_env::fail($sformatf("%s: hit of rid %04x addr %012x on port %0d made %0d AXI reads", name, rid, address,
+                                 port, dac_tb_env::axi_reads - reads));
+  endtask
+
+  // Denials that the caches hold are answered at once: an invalid device, a
+  // device without lines, and a gap inside the span of a cached line.
+  task automatic cached_denials();
+    bit [15:0] rids [4] = '{device_rid[3], device_rid[2], device_rid[0], device_rid[4]};
+    bit [29:0] first [4] = '{30'h0100, 30'h0100, 30'h0005, 30'h0C12};
+    bit [29:0] later [4] = '{30'h0100, 30'h3FF0_0000, 30'h0018, 30'h0C30};
+    string names [4] = '{"cached invalid device", "cached device without lines", "gap in a cached line",
+                         "gap in a cached middle line"};
+    int id;
+    dac_tb_env::rsp_ready_percent = '{100, 100};
+    for (int round = 0; round < 2; round++)
+      foreach (rids[k]) begin
+        id = post_invalidate(INVALIDATE_DEVICE, {16'h0, rids[k]}, 0);
+        ring_wait(id);
+        lone_check(names[k], round, rids[k], {first[k], 4'h2, 12'h040}, 1'b0, 1'b0);
+        lone_check(names[k], round, rids[k], {later[k], 4'h3, 12'h100}, 1'b1, 1'b1);
+        lone_check(names[k], 1 - round, rids[k], {later[k], 4'h4, 12'h200}, 1'b0, 1'b1);
+        lone_check(names[k], round, rids[k], {later[k], 4'h5, 12'h300}, 1'b1, 1'b1);
+      end
+  endtask
+
+  // Two regions of one granule set that differ in one tag bit, cached in
+  // the two ways in both orders and checked in turn on both ports. Every
+  // tag bit is tried, and the two regions always have different verdicts.
+  task automatic granule_tags();
+    dac_ref_model::dac_tables now;
+    bit [29:0] region [2];
+    bit [29:0] regions [22][2];
+    bit [3:0] granule;
+    int change;
+    int id;
+    int port;
+    longint reads;
+    dac_tb_env::check_request_t request;
+
+    // blocks 4, 8 and 16 hold granules of the device's world for a while
+    foreach (regions[b]) begin
+      regions[b][0] = {5'b00000, 17'($urandom) | 17'h10000, 8'(8'h40 + b)};
+      regions[b][1] = regions[b][0] ^ (30'd1 << (8 + b));
     end
+    set_level0(4, dac_ref_model::level0_block(WIDE_WORLD), 1'b0);
+    set_level0(8, dac_ref_model::level0_block(WIDE_WORLD), 1'b0);
+    set_level0(16, dac_ref_model::level0_block(4'hF), 1'b0);
+    change = dac_tb_env::edit_begin();
+    now = dac_tb_env::tables();
+    foreach (regions[b]) begin
+      if (b < 17) begin
+        now.poke(granule_address(regions[b][0]), {16{WIDE_WORLD, 4'h0}});
+        now.poke(granule_address(regions[b][1]), {16{4'h0, 4'hF}});
+      end else begin
+        now.poke(granule_address(regions[b][0]), {16{b % 2 ? 4'h0 : 4'h3}});
+      end
+    end
+    dac_tb_env::edit_end();
+    ring_write(12'h038, 32'h0, change);
+    dac_tb_env::rsp_ready_percent = '{100, 100};
+
+    foreach (regions[b])
+      for (int order = 0; order < 2; order++) begin
+        region[0] = regions[b][order];
+        region[1] = regions[b][1 - order];
+        id = post_invalidate(INVALIDATE_GRANULE, {2'b0, region[0]}, 0);
+        ring_wait(id);
+        port = (b + order) % 2;
+        lone_check("granule tag", port, WIDE_RID, {region[0], 4'($urandom), 12'h010}, 1'b0, 1'b0);
+        lone_check("granule tag", 1 - port, WIDE_RID, {region[1], 4'($urandom), 12'h010}, 1'b1, 1'b0);
+
+        // both ways hold their regions now
+        reads = dac_tb_env::axi_reads;
+        for (int k = 0; k < 8; k++) begin
+          granule = 4'($urandom);
+          request = request_at(WIDE_RID, {region[k % 2], granule, 12'($urandom_range(4000, 0))}, 13'd64, 1'($urandom));
+          request.hit = dac_tb_env::HIT_PROMPT;
+          dac_tb_env::push_request((k / 2 + port) % 2, request);
+        end
+        wait_answers();
+        if (dac_tb_env::axi_reads != reads)
+          dac_tb_env::fail($sformatf("regions %07x and %07x of one granule set made %0d AXI reads once both were cached",
+                                     region[0], region[1], dac_tb_env::axi_reads - reads));
+      end
+
+    set_level0(4, level0_standard[4], 1'b1);
+    set_level0(8, level0_standard[8], 1'b1);
+    set_level0(16, level0_standard[16], 1'b1);
+  endtask
+
+  // A walk whose first read comes well into the clear of an INV_ALL has its
+  // context index (1) and granule set (5) dropped before that read, so it is
+  // not stale and is walked exactly once. The walk before it ends with a bus
+  // error and makes no fill, so that the second walk starts during the clear.
+  task automatic walk_during_clear();
+    bit [15:0] broken_rid = device_rid[8];
+    bit [15:0] rid = device_rid[0];
+    bit [45:0] address = {30'h0005, 4'h6, 12'h080};
+    int id;
+    int first;
+    longint start;
+    dac_tb_env::axi_latency_min = 150;
+    dac_tb_env::axi_latency_max = 150;
+    id = edit_failing(entry_address(broken_rid), 1'b1, INVALIDATE_DEVICE, {16'h0, broken_rid});
+    ring_wait(id);
+    id = post_invalidate(INVALIDATE_DEVICE, {16'h0, rid}, 0);
+    id = post_invalidate(INVALIDATE_GRANULE, {2'b0, address[45:16]}, 0);
+    ring_wait(id);
+    wait_cycles(20);
+    dac_tb_env::axi_log_address.delete();
+    dac_tb_env::axi_log_length.delete();
+    dac_tb_env::axi_logging = 1'b1;
+    watch_address = entry_address(rid);
+    watch_seen = 1'b0;
+    dac_tb_env::push_request(0, request_at(broken_rid, {30'h0100, 4'h0, 12'h000}, 13'd8, 1'b0));
+    dac_tb_env::push_request(0, request_at(rid, address, 13'd8, 1'b0, 2));
+    start = cycle;
+    while (dac_tb_env::axi_log_address.size() == 0 && cycle - start < 2000)
+      @(posedge clk);
+    id = post_invalidate(INVALIDATE_ALL, 32'h0, 0);
+    wait_answers();
+    wait_cycles(20);
+    dac_tb_env::axi_logging = 1'b0;
+    first = 0;
+    while (first < dac_tb_env::axi_log_address.size() && dac_tb_env::axi_log_address[first] != entry_address(rid))
+      first++;
+    $display("walk during a clear: first read %0d cycles into a time of %0d cycles without req_ready",
+             watch_low_before, watch_low_before + watch_low_after);
+    if (watch_low_before >= 30 && watch_low_after >= 30)
+      walk_reads("walk started during INV_ALL", rid, address, 1'b0, first, dac_tb_env::axi_log_address.size());
+    else
+      $display("note: the walk did not start inside the clear, its reads are not judged");
+    watch_address = '1;
+    id = edit_failing(entry_address(broken_rid), 1'b0, INVALIDATE_DEVICE, {16'h0, broken_rid});
+    ring_wait(id);
+    dac_tb_env::axi_latency_min = 3;
+    dac_tb_env::axi_latency_max = 14;
   endtask
 
   task automatic test_misses();
@@ -1140,6 +1374,10 @@ module dac_tb;
       dac_tb_env::push_request(1, request);
       wait_answers();
     end
+
+    cached_denials();
+    granule_tags();
+    walk_during_clear();
 
     // mixed
     push_random(0, 300, 1);
@@ -1415,6 +1653,8 @@ module dac_tb;
   // two devices that are denied at the full rate
   task automatic test_floods();
     dac_tb_env::check_request_t request;
+    longint records;
+    longint denials;
     target_t allowed [$];
     dac_ref_model::dac_tables now = dac_tb_env::tables();
     foreach (targets[i])
@@ -1450,6 +1690,25 @@ module dac_tb;
     wait_answers();
     dac_tb_env::ring_out_ready_percent = 100;
     drain();
+
+    // With the ring held, equal denials of one port merge into few records,
+    // each counting at most 255.
+    records = dac_tb_env::ledger[0].records;
+    denials = dac_tb_env::denied[0];
+    dac_tb_env::ring_out_ready_percent = 0;
+    for (int i = 0; i < 1200; i++)
+      dac_tb_env::push_request(0, request_at(device_rid[3], {30'h0300, 4'h7, 12'h100}, 13'd16, 1'b0));
+    wait_cycles(2000);
+    dac_tb_env::ring_out_ready_percent = 100;
+    wait_answers();
+    settle_faults();
+    records = dac_tb_env::ledger[0].records - records;
+    denials = dac_tb_env::denied[0] - denials;
+    $display("held ring: %0d equal denials in %0d records", denials, records);
+    if (records > 24 + denials / 255)
+      dac_tb_env::fail($sformatf("%0d equal denials on port 0 made %0d fault records while the ring was held",
+                                 denials, records));
+    drain();
     $display("floods: %0d records with %0d and %0d denials, largest count %0d and %0d",
              dac_tb_env::ledger[0].records + dac_tb_env::ledger[1].records, dac_tb_env::denied[0],
              dac_tb_env::denied[1], dac_tb_env::ledger[0].max_count, dac_tb_env::ledger[1].max_count);
@@ -1468,10 +1727,16 @@ module dac_tb;
     string enable_text;
     longint status_cycle;
     int status_clear_reads = 0;
+    int level0_writes [10];
 
     dac_tb_env::axi_latency_min = 2;
     dac_tb_env::axi_latency_max = 10;
     for (int round = 0; round < 3; round++) begin
+      // level-0 entries 0 to 7 all valid before the reset
+      for (int i = 3; i < 8; i++)
+        set_level0(i, i % 2 ? dac_ref_model::level0_block(WIDE_WORLD) : dac_ref_model::level0_table(LEVEL1_HIGH),
+                   1'b1);
+
       // cache an allowed write, then traffic of every kind
       dac_tb_env::push_request(0, request_at(device_rid[0], address, 13'd8, 1'b1));
       dac_tb_env::push_request(1, request_at(device_rid[0], address, 13'd8, 1'b1));
@@ -1512,7 +1777,21 @@ module dac_tb;
       accepted_before = dac_tb_env::accepted;
       #(0.351);
       rst_n = 1'b1;
+
+      // Level-0 writes close behind the release meet the clear of level 0.
+      // The staged entry and its index are 0 after the reset, so each write
+      // leaves entry 0 invalid.
+      dac_tb_env::ring_gap_max = 0;
+      for (int i = 0; i < 10; i++)
+        if (i % 4 == 3)
+          level0_writes[i] = dac_tb_env::ring_post(3'd1, node_address(i % 8 == 3 ? 12'h008 : 12'h020), 32'h0, 0);
+        else
+          level0_writes[i] = dac_tb_env::ring_post(3'd0, node_address(12'h028), {18'($urandom), 14'h0}, 0);
       set_enable(1'b1);
+      foreach (level0_writes[i])
+        if (dac_tb_env::ring_state[level0_writes[i]] == dac_tb_env::RING_PENDING)
+          dac_tb_env::fail($sformatf("level-0 request %0d of the burst after core reset %0d is unanswered", i, round));
+      dac_tb_env::ring_gap_max = 2;
 
       // STATUS reads 0 until the caches are clear
       id = dac_tb_env::ring_post(3'd1, node_address(12'h008), 32'h0, 0);
@@ -1531,6 +1810,13 @@ module dac_tb;
                port_ready_offered[1], enable_text);
       if (!port_ready_offered[0] || !port_ready_offered[1])
         dac_tb_env::fail("no check was offered in the first cycle after the core reset");
+
+      // every 2 TB block has lost its level-0 entry
+      for (int block = 0; block < 32; block = block < 8 ? block + 1 : block + 23)
+        for (int port = 0; port < 2; port++)
+          dac_tb_env::push_request(port, request_at(WIDE_RID, {5'(block), 25'($urandom), 4'($urandom), 12'h020},
+                                                    13'd32, 1'(port)));
+      wait_answers();
       set_dt_base(world_dt_base, 1'b1);
       for (int i = 0; i < 5; i++)
         set_level0(i, level0_standard[i], 1'b0);
@@ -1556,6 +1842,149 @@ module dac_tb;
              dac_tb_env::reason1_answers, status_clear_reads);
     if (dac_tb_env::reason1_answers < 12)
       dac_tb_env::fail("requests written while the core was in reset were not all refused");
+  endtask
+
+  // Holds ring_rst_n low for exactly the given number of ring edges, then
+  // high for the gap and low again for the second length, if any. A read of
+  // ID is posted one edge into the last reset, so it reaches ring_in while
+  // the ring is in reset and waits there.
+  task automatic ring_pulses(output int id, input int first, input int gap = 0, input int second = 0);
+    @(posedge ring_clk);
+    #(1.1);
+    if (dac_tb_env::trace)
+      $display("%0.3f ring reset of %0d cycles, then %0d after %0d", $realtime, first, second, gap);
+    ring_rst_n = 1'b0;
+    if (second == 0)
+      post_id_read(id);
+    repeat (first) @(posedge ring_clk);
+    #(1.1);
+    ring_rst_n = 1'b1;
+    if (second > 0) begin
+      repeat (gap) @(posedge ring_clk);
+      #(1.1);
+      ring_rst_n = 1'b0;
+      post_id_read(id);
+      repeat (second) @(posedge ring_clk);
+      #(1.1);
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic post_id_read(output int id);
+    @(posedge ring_clk);
+    #(0.5);
+    id = dac_tb_env::ring_post(3'd1, node_address(12'h000), 32'h0, 0);
+  endtask
+
+  // The read posted in the reset is answered with ID, or with ERROR reason 1
+  // while the core is in reset too (the ring root judges when that is due).
+  task automatic read_after_ring_reset(string name, int id, bit core_too = 1'b0);
+    ring_wait(id);
+    if (!dac_tb_env::ring_first_offered)
+      dac_tb_env::fail($sformatf("%s: no request was offered in the first cycle after the ring reset", name));
+    if (core_too && dac_tb_env::ring_state[id] == dac_tb_env::RING_ANSWERED && dac_tb_env::ring_answer_op[id] == 3'd4
+        && dac_tb_env::ring_answer_data[id] == 32'd1)
+      return;
+    if (!ring_good(id) || dac_tb_env::ring_answer_data[id] != 32'h0DAC_0001)
+      dac_tb_env::fail($sformatf("%s: the read of ID after the ring reset returned op %0d data %08x", name,
+                                 dac_tb_env::ring_answer_op[id], dac_tb_env::ring_answer_data[id]));
+  endtask
+
+  // Short and back-to-back ring resets under traffic, each followed at once
+  // by a read, with fault records, fences and reads in flight.
+  task automatic short_ring_resets();
+    int lengths [6] = '{1, 2, 3, 4, 6, 9};
+    int id;
+    dac_tb_env::ring_out_ready_percent = 90;
+    dac_tb_env::ring_gap_max = 0;
+    push_random(0, 400, 3);
+    push_random(1, 400, 3);
+    background = 1'b1;
+    fork
+      fence_loop(300, 900);
+      register_loop(20, 60);
+    join_none
+    foreach (lengths[i]) begin
+      wait_cycles($urandom_range(300, 100));
+      ring_pulses(id, lengths[i]);
+      read_after_ring_reset($sformatf("ring reset of %0d cycles", lengths[i]), id);
+    end
+    for (int gap = 1; gap <= 3; gap++) begin
+      wait_cycles($urandom_range(300, 100));
+      ring_pulses(id, gap, gap, 4 - gap);
+      read_after_ring_reset($sformatf("ring resets of %0d and %0d cycles %0d apart", gap, 4 - gap, gap), id);
+    end
+    background = 1'b0;
+    dac_tb_env::ring_gap_max = 2;
+    wait_answers();
+    wait_ring_idle();
+    settle_faults();
+  endtask
+
+  // Core and ring resets that overlap: one inside the other, either first,
+  // and both ending together. Checks keep coming throughout.
+  task automatic overlapping_resets();
+    int id;
+    for (int round = 0; round < 4; round++) begin
+      push_random(0, 150, 3);
+      push_random(1, 150, 3);
+      background = 1'b1;
+      fork
+        fence_loop(300, 900);
+        register_loop(20, 60);
+      join_none
+      wait_cycles($urandom_range(400, 200));
+      case (round)
+        0: begin
+          ring_rst_n = 1'b0;
+          post_id_read(id);
+          wait_ring_cycles(2);
+          rst_n = 1'b0;
+          wait_ring_cycles(6);
+          ring_rst_n = 1'b1;
+          wait_cycles(40);
+          rst_n = 1'b1;
+        end
+        1: begin
+          rst_n = 1'b0;
+          wait_cycles(10);
+          ring_rst_n = 1'b0;
+          post_id_read(id);
+          wait_cycles(30);
+          rst_n = 1'b1;
+          wait_ring_cycles(5);
+          ring_rst_n = 1'b1;
+        end
+        2: begin
+          rst_n = 1'b0;
+          wait_cycles(5);
+          ring_pulses(id, 2);
+          wait_cycles(20);
+          rst_n = 1'b1;
+        end
+        default: begin
+          ring_rst_n = 1'b0;
+          #(0.413);
+          rst_n = 1'b0;
+          post_id_read(id);
+          wait_ring_cycles(7);
+          ring_rst_n = 1'b1;
+          rst_n = 1'b1;
+        end
+      endcase
+      read_after_ring_reset($sformatf("overlapping resets %0d", round), id, 1'b1);
+      background = 1'b0;
+      set_dt_base(world_dt_base, 1'b1);
+      for (int i = 0; i < 32; i++)
+        if (level0_standard[i] != 46'h0 || i < 5)
+          set_level0(i, level0_standard[i], 1'b1);
+      set_enable(1'b1);
+      read_expect(12'h004);
+      read_expect(12'h008);
+      wait_answers();
+      wait_ring_idle();
+      settle_faults();
+    end
   endtask
 
   // ring reset alone
@@ -1605,6 +2034,8 @@ module dac_tb;
       wait_ring_idle();
       settle_faults();
     end
+    short_ring_resets();
+    overlapping_resets();
     dac_tb_env::ring_out_ready_percent = 100;
     push_random(0, 300, 3);
     push_random(1, 300, 3);

@@ -9,6 +9,7 @@ package dac_tb_env;
     bit [12:0] length;
     bit write;
     int gap;
+    int hit;
   } check_request_t;
 
   typedef struct {
@@ -23,6 +24,7 @@ package dac_tb_env;
     realtime accept_time;
     bit [15:0] allowed;
     bit hit_phase;
+    int hit;
   } check_t;
 
   typedef struct packed {
@@ -425,9 +427,17 @@ package dac_tb_env;
     fences.delete();
   endfunction
 
+  // Known hits are answered in the order in which their port accepted them,
+  // and those whose answers are taken at once after exactly 6 cycles.
+  localparam int HIT_UNKNOWN = 0;
+  localparam int HIT_ORDERED = 1;
+  localparam int HIT_PROMPT = 2;
+  int hit_order [2][$];
+  longint known_hits = 0;
+
   // checks
   function automatic void check_accepted(int port, bit [7:0] tag, bit [15:0] rid, bit [45:0] address,
-                                         bit [12:0] length, bit write, longint cycle);
+                                         bit [12:0] length, bit write, int hit, longint cycle);
     check_t check;
     int key = port * 256 + int'(tag);
     if (outstanding.exists(key))
@@ -444,6 +454,9 @@ package dac_tb_env;
     check.accept_time = $realtime;
     check.allowed = allowed_now(rid, address, length, write);
     check.hit_phase = hit_phase;
+    check.hit = hit;
+    if (hit != HIT_UNKNOWN)
+      hit_order[port].push_back(check.id);
     outstanding[key] = check;
     live[check.id] = 1'b1;
     accepted[port]++;
@@ -476,6 +489,20 @@ package dac_tb_env;
       fail($sformatf("port %0d tag %02x answered %0d cycles after acceptance", port, tag, latency));
     if (allow != (fault == 4'd0))
       fail($sformatf("port %0d tag %02x has allow %0d with fault %0d", port, tag, allow, fault));
+    if (check.hit != HIT_UNKNOWN) begin
+      known_hits++;
+      if (check.hit == HIT_PROMPT && latency != 6)
+        fail($sformatf("port %0d tag %02x rid %04x addr %012x: a hit answered %0d cycles after acceptance",
+                       port, tag, check.rid, check.address, latency));
+      if (hit_order[port].size() == 0 || hit_order[port][0] != check.id)
+        fail($sformatf("port %0d tag %02x rid %04x addr %012x: a hit answered out of acceptance order",
+                       port, tag, check.rid, check.address));
+      foreach (hit_order[port][i])
+        if (hit_order[port][i] == check.id) begin
+          hit_order[port].delete(i);
+          break;
+        end
+    end
     if (!check.allowed[fault])
       fail($sformatf("port %0d tag %02x rid %04x addr %012x len %0d %s: answered %s, expected %s",
                      port, tag, check.rid, check.address, check.length, check.write ? "write" : "read",
@@ -515,6 +542,8 @@ package dac_tb_env;
     dropped += outstanding.size();
     outstanding.delete();
     live.delete();
+    hit_order[0].delete();
+    hit_order[1].delete();
     now.reset_configuration();
     history.delete();
     history_change.delete();
