@@ -9,9 +9,9 @@ include flow/test.mk
 
 .PHONY: ci test bench coverage early checks signoff
 
-# lock, design, bench and mutants
+# lock, design, bench, coverage, mutants and the bench goals
 test:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/test
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/test
 
 bench:
 	$(SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
