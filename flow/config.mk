@@ -41,6 +41,18 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
 export PLACE_DENSITY     = 0.55
 export GPL_TIMING_DRIVEN = 1
 
+# clock tree
+# The macro clock pins leave the tree for its synthesis and join an early leaf
+# afterwards. Repair waits for that and for the port budgets of the built tree.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+ifneq ($(wildcard $(FLOW_DIR)/scripts/scan_stitch.tcl),)
+export DAC_SCAN_STITCH_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+endif
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

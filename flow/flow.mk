@@ -18,8 +18,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DAC_FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place outline floorplan-check floorplan-check-bad layout-image \
-	clean-floorplan clean-place
+.PHONY: synth floorplan place cts global-route route final outline floorplan-check \
+	floorplan-check-bad layout-image route-image clock-report reserved-tracks-check \
+	reserved-tracks-check-bad clean-floorplan clean-place
 
 synth:
 	$(ORFS) synth
@@ -28,14 +29,35 @@ synth:
 	cp $(DAC_RESULTS)/1_synth.odb $(DAC_RESULTS)/1_synth.sdc $(DAC_BUILD)/
 
 # The stock flow follows only a few of the hook scripts, so any newer setting
-# or script starts the floorplan and placement again.
-DAC_FLOORPLAN_INPUTS = $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/outline.mk \
-	$(wildcard $(FLOW_MK_DIR)/synthesis.mk $(FLOW_MK_DIR)/scripts/*.tcl)
+# or script starts its stage again. Each stage sees config.mk up to the
+# heading of the next stage, copied only when that part changes.
+DAC_SETTINGS = $(DAC_WORK)/settings
+define stage-settings
+	@mkdir -p $(DAC_SETTINGS)
+	@sed '/^# $(2)$$/,$$d' $(FLOW_MK_DIR)/config.mk > $(DAC_SETTINGS)/$(1).new
+	@if cmp -s $(DAC_SETTINGS)/$(1).new $(DAC_SETTINGS)/$(1).mk; then \
+		rm $(DAC_SETTINGS)/$(1).new; \
+	else \
+		mv $(DAC_SETTINGS)/$(1).new $(DAC_SETTINGS)/$(1).mk; \
+	fi
+endef
+
+# $(1) stage settings, $(2) result, $(3) further inputs, $(4) ORFS clean targets
+define restart-if-newer
+	if [ -n "$$(find $(DAC_SETTINGS)/$(1).mk $(3) -newer $(DAC_RESULTS)/$(2) 2>/dev/null)" ]; then \
+		$(ORFS) $(4); \
+	fi
+endef
+
+DAC_CTS_SCRIPTS = clock_tree.tcl macro_clock.tcl clock_repair.tcl scan_stitch.tcl
+DAC_FLOORPLAN_INPUTS = $(FLOW_MK_DIR)/outline.mk $(wildcard $(FLOW_MK_DIR)/synthesis.mk) \
+	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) route_image.tcl), \
+		$(wildcard $(FLOW_MK_DIR)/scripts/*.tcl))
+DAC_CTS_INPUTS = $(FLOW_MK_DIR)/sdc/dac.sdc $(wildcard $(addprefix $(FLOW_MK_DIR)/scripts/,$(DAC_CTS_SCRIPTS)))
 
 floorplan: synth
-	if [ -n "$$(find $(DAC_FLOORPLAN_INPUTS) -newer $(DAC_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
-		$(ORFS) clean_floorplan clean_place; \
-	fi
+	$(call stage-settings,place,clock tree)
+	$(call restart-if-newer,place,2_1_floorplan.odb,$(DAC_FLOORPLAN_INPUTS),clean_floorplan clean_place)
 	$(ORFS) floorplan
 	cp $(DAC_RESULTS)/2_floorplan.odb $(DAC_RESULTS)/2_floorplan.sdc $(DAC_BUILD)/
 
@@ -43,6 +65,62 @@ place: floorplan
 	$(ORFS) place
 	cp $(DAC_RESULTS)/3_place.odb $(DAC_RESULTS)/3_place.sdc $(DAC_BUILD)/
 	$(MAKE) -f $(FLOW_MK_DIR)/flow.mk layout-image
+
+cts: place
+	$(call stage-settings,cts,routing)
+	$(call restart-if-newer,cts,4_1_cts.odb,$(DAC_CTS_INPUTS),clean_cts)
+	$(ORFS) cts
+	cp $(DAC_RESULTS)/4_cts.odb $(DAC_RESULTS)/4_cts.sdc $(DAC_BUILD)/
+
+# Global routing alone, where timing and congestion are judged before the
+# long detailed routing.
+global-route: cts
+	$(call stage-settings,route,final)
+	$(call restart-if-newer,route,5_1_grt.odb,,clean_route)
+	$(ORFS) grt
+
+route: global-route
+	$(ORFS) route
+	cp $(DAC_RESULTS)/5_route.odb $(DAC_RESULTS)/5_route.sdc $(DAC_BUILD)/
+
+final: route
+	$(ORFS) finish
+	cp $(DAC_RESULTS)/6_final.odb $(DAC_RESULTS)/6_final.gds $(DAC_RESULTS)/6_final.v \
+		$(DAC_RESULTS)/6_final.sdc $(DAC_BUILD)/
+	$(MAKE) -f $(FLOW_MK_DIR)/flow.mk route-image
+
+# picture of the routed design, with the wiring below the M8 and M9 straps
+route-image:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/route_image.tcl \
+		IMAGE_ODB=$(DAC_BUILD)/6_final.odb IMAGE_FILE=$(DAC_BUILD)/6_final.png
+
+# clock latency, skew and macro clock lead, from the extracted parasitics
+# of the final stage or the placement estimate of an earlier one
+CLOCK_REPORT_STAGE ?= 6_final
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/clock_report.tcl \
+		CLOCK_REPORT_ODB=$(DAC_BUILD)/$(CLOCK_REPORT_STAGE).odb \
+		CLOCK_REPORT_SDC=$(DAC_BUILD)/$(CLOCK_REPORT_STAGE).sdc \
+		$(if $(filter 6_final,$(CLOCK_REPORT_STAGE)),CLOCK_REPORT_SPEF=$(DAC_RESULTS)/6_final.spef) \
+		RUN_LOG_NAME_STEM=clock_report_$(CLOCK_REPORT_STAGE) \
+		> $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt
+	grep -v "^read_\|^\[" $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt
+
+# no metal on the reserved M7 tracks of the routed design
+reserved-tracks-check:
+	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/check_reserved_tracks.tcl \
+		CHECK_ROUTED_ODB=$(DAC_BUILD)/6_final.odb RUN_LOG_NAME_STEM=check_reserved_tracks
+
+# The same check must reject a routed design with metal of each kind planted
+# on reserved tracks, so that a crash or a missing database fails here too.
+reserved-tracks-check-bad:
+	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/check_reserved_tracks.tcl \
+		CHECK_ROUTED_ODB=$(DAC_BUILD)/6_final.odb RUN_LOG_NAME_STEM=check_reserved_tracks_bad \
+		CHECK_MODIFY=$(DAC_ROOT)/tests/cases/reserved_tracks_bad.tcl \
+		> $(DAC_BUILD)/check_reserved_tracks_bad.log 2>&1; test $$? -ne 0
+	grep -q "FAIL  signal: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
+	grep -q "FAIL  supply: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
+	grep -q "FAIL  fill: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
 
 # outline from the synthesized area; rewrites flow/outline.mk
 OUTLINE_FILE ?= $(FLOW_MK_DIR)/outline.mk

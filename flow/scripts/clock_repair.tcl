@@ -1,0 +1,15 @@
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+source $::env(DAC_SDC_FILE)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] macro_clock.tcl]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,35 @@
+set block [ord::get_db_block]
+
+# scan chains, once placement is final
+if {[info exists ::env(DAC_SCAN_STITCH_TCL)]} {
+  source $::env(DAC_SCAN_STITCH_TCL)
+}
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and above, so M5 values are nearer.
+set_wire_rc -clock -layer M5
+
+# macro clock pins
+# The tree builder would balance the macros with the registers. Their clock
+# pins wait on a net without a driver and join early taps of the register
+# tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_net [odb::dbNet_create $block clk_macro_detached]
+set detached 0
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm disconnect
+    $iterm connect $macro_net
+    incr detached
+  }
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {$detached != $macro_count} {
+  error "clock_tree: $detached of $macro_count macro clock pins on clk"
+}
+puts "clock_tree: $detached macro clock pins taken off clk"
