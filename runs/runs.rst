@@ -41,6 +41,17 @@ runs that decided something follow the table.
      - 30,570
      - 5,431
 
+   * - R1
+     - ``HEAD`` of this record
+     - routed, GDS
+     - +61.7 (extracted)
+     - 0
+     - +0.7 (extracted)
+     - 0
+     - 0 (router)
+     - 42,255 instances with taps
+     - not read
+
 Records
 -------
 
@@ -48,3 +59,4 @@ Records
 
    p1_first_placement
    p2_miss_queue_depth
+   r1_first_route

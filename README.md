@@ -8,23 +8,26 @@ the block, invalidates its caches and fences over a register ring on its own
 clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 (SS, 0.63 V, 100 C), with 19 SRAM macros under a yield-approved cell list.
 
-![Placed design](runs/dac_placed.png)
+![Routed design](runs/dac_routed.png)
 
-The design is **not signed off**. It has been placed at full size; clock tree,
-routing and a whole sign-off run are still to come.
+The design is **not signed off**. It has been routed at full size to GDS once
+(run R1), and only the timing and layout checks of sign-off have been run on
+it. A whole sign-off run, DRC, LVS and IR drop are still to come.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +97 ps slack at placement, ideal clocks | P2 |
-| Hold at FF | met | -7.2 ps before the clock tree | P2 |
+| Core clock, setup at SS | 850 MHz | met in every mode and corner (sign-off timing) | R1 |
+| Hold at SS and FF | met | -8.2 ps at SS, -2.9 ps at FF, 3 input-port registers (sign-off timing) | R1 |
+| Clock slew at TT | at most 60 ps | 73.5 ps on 22 clock pins (sign-off timing) | R1 |
+| Routing | no violation, M7 tracks reserved | 0 router violations, no metal on the 1,110 reserved tracks | R1 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
 | Placed instances | about 50,000 | 30,570 (planned size corrected) | P2 |
 | SRAM macros | 19 | 19 | P2 |
-| Cells on the approved list | all | all, synthesized netlist | P2 |
-| SLVT share | at most 25% | 0% in the synthesized netlist | P2 |
+| Cells on the approved list | all | all, final netlist | R1 |
+| SLVT share | at most 25% | 0.4% in the final netlist | R1 |
 | Utilization at the floorplan | 50% | 50.7% | P2 |
 | Static IR drop | at most 3% per rail | not run | |
 | Sign-off | SIGNOFF PASS in both modes | not run | |
