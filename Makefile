@@ -4,7 +4,6 @@ SIGNOFF := signoff run signoff/dac.toml
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
--include model/model.mk
 include flow/test.mk
 
 .PHONY: ci test bench coverage early checks signoff

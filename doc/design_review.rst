@@ -7,7 +7,8 @@ the failing case, its severity, the fix now in the specification and the test
 or run that covers it. Bench runs are named by their plusargs
 (``test=fences`` is the run ``+test=fences``). A run named here covers the case
 only as far as the bench record says it passed; misses are listed in the
-project's pending list.
+project's pending list. The Murphi models of the ordering rules are not yet
+finished, so no case here rests on them.
 
 Findings of the first review
 ----------------------------
@@ -38,7 +39,7 @@ Findings of the first review
      - Dependent entries are written as one group in consecutive cycles while
        both pipes are held (context with its range line and tag; granule
        word with its tag).
-     - ``test=misses``; pipeline model
+     - ``test=misses``
    * - R3
      - Both granule ways share one tag word with no write mask. Two misses in
        one set fill from stale copies and the second restores an evicted tag
@@ -46,15 +47,14 @@ Findings of the first review
      - serious
      - Read-modify-write of the tag word through pipe 0's S2 flip-flops and a
        47-bit return path, with both pipes held.
-     - ``test=misses`` (two misses in one set, one port and across ports);
-       pipeline model
+     - ``test=misses`` (two misses in one set, one port and across ports)
    * - R4
      - A fence flips the epoch while an accept is still in a registered
        count. The old counter reads zero and the fence completes before the
        earlier check has answered.
      - serious
      - Accepts are counted at their own edge, answers when taken.
-     - ``test=fences`` (accept in the cycle before the fence); pipeline model
+     - ``test=fences`` (accept in the cycle before the fence)
    * - R5
      - A registered ``rsp_ready`` lets the next answer overwrite one still on
        the port, or halves the answer rate.
@@ -82,7 +82,7 @@ Findings of the first review
      - serious
      - A fill starts only after the walk's last read, and no invalidate is
        written while the walker holds the fill bus.
-     - ``test=invalidates``; message model
+     - ``test=invalidates``
    * - R9
      - Every check denied at two per cycle against a ring that drains about
        67 million records a second drops records, and one device can hide
@@ -155,7 +155,7 @@ Findings of the second review
      - serious
      - Every walk reads the device entry again, and a range line is written
        only in one group with the context word of its own device.
-     - ``test=misses`` (two devices on one index); message model
+     - ``test=misses`` (two devices on one index)
    * - S2
      - An invalidate that arrives between two fill groups of one walk lets a
        granule word read before the invalidate into the cache, after the
@@ -164,7 +164,7 @@ Findings of the second review
      - Fills start only after the walk's last read, the stale test is made
        at the grant, and invalidates wait until the walk's last write has
        reached both copies.
-     - ``test=invalidates``; message model
+     - ``test=invalidates``
    * - S3
      - An asynchronous reset assertion reaches the port gates and the
        synchronously reset flip-flops untimed, so the bridge can see
@@ -182,4 +182,4 @@ Findings of the second review
      - The ring side keeps a list of requests that it has taken and not yet
        answered, and answers each with ``ERROR`` reason 1 when the core
        reset is seen.
-     - ``test=core_reset``; message model
+     - ``test=core_reset``

@@ -10,7 +10,8 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-The design is **not signed off**. It has been routed at full size to GDS once
+The design is **not signed off**. The Murphi models of the ordering rules are
+not finished. It has been routed at full size to GDS once
 (run R1), and only the timing and layout checks of sign-off have been run on
 it. A whole sign-off run, DRC, LVS and IR drop are still to come.
 
@@ -39,15 +40,13 @@ items stand in [signoff/pending](signoff/pending).
 
 The project needs the machine's `signoff` command (the sign-off), and
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout and Tcl with tcllib. `make model` also needs rumur, from Debian's
-packages.
+KLayout and Tcl with tcllib.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of CI: lock, design, bench and mutants, the flow through placement, the early sign-off run on the placed database, and the project's own checks |
 | `make bench` | The eleven bench runs on the RTL |
 | `make place NUM_CORES=8` | Synthesis, floorplan and placement into `build/dac/` |
-| `make model` | The Murphi models of the protocol and the pipeline |
 | `make signoff` | A whole sign-off run |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -58,4 +57,4 @@ committed files.
 - [Specification](doc/specification.rst): units, caches, pipeline, walker, fences, resets and clocks.
 - [Interface](doc/interface.rst): ports, verdict rules, tables in memory, ring packets and registers.
 - [Design review](doc/design_review.rst): review findings and what covers each.
-- [Models](doc/models.rst): what the Murphi models check.
+- [Integration notes](doc/integration.rst): what the SoC must provide.
