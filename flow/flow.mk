@@ -20,17 +20,34 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place cts global-route route final outline floorplan-check \
 	floorplan-check-bad layout-image route-image clock-report reserved-tracks-check \
-	reserved-tracks-check-bad clean-floorplan clean-place
+	reserved-tracks-check-bad clean-floorplan clean-place eco
+
+# A fresh checkout gives every source a new date. While the synthesis inputs
+# hash as before, the kept results are made newer than their sources, so the
+# stock flow's date rules redo nothing and only content decides below.
+DAC_SYNTH_INPUTS = $(sort $(wildcard $(DAC_ROOT)/rtl/*.v)) $(FLOW_MK_DIR)/synthesis.mk \
+	$(FLOW_MK_DIR)/sdc/dac.sdc $(FLOW_MK_DIR)/scripts/synth_cells.tcl \
+	$(FLOW_MK_DIR)/scripts/synth_keep.tcl $(DAC_ROOT)/scripts/cell_list.tcl
 
 synth:
+	$(call stage-settings,synth,floorplan)
+	@cat $(DAC_SETTINGS)/synth.mk $(DAC_SYNTH_INPUTS) | md5sum > $(DAC_SETTINGS)/synth.sum.new
+	@if [ -f $(DAC_RESULTS)/1_synth.odb ] && cmp -s $(DAC_SETTINGS)/synth.sum.new $(DAC_SETTINGS)/synth.sum; then \
+		find $(DAC_WORK)/results $(DAC_WORK)/logs $(DAC_WORK)/reports $(DAC_WORK)/objects \
+			-type f -exec touch -c {} + 2>/dev/null; \
+	elif [ -f $(DAC_RESULTS)/1_synth.odb ]; then \
+		echo "synth: inputs changed, flow restarted"; \
+		$(ORFS) clean_synth; \
+	fi
 	$(ORFS) synth
+	@mv $(DAC_SETTINGS)/synth.sum.new $(DAC_SETTINGS)/synth.sum
 	@mkdir -p $(DAC_BUILD)
 	cp $(DAC_RESULTS)/1_2_yosys.v $(DAC_BUILD)/1_synth.v
 	cp $(DAC_RESULTS)/1_synth.odb $(DAC_RESULTS)/1_synth.sdc $(DAC_BUILD)/
 
-# The stock flow follows only a few of the hook scripts, so any newer setting
-# or script starts its stage again. Each stage sees config.mk up to the
-# heading of the next stage, copied only when that part changes.
+# The stock flow follows only a few of the hook scripts, so a stage whose
+# settings or scripts hash differently from its last run starts again. Each
+# stage sees config.mk up to the heading of the next stage.
 DAC_SETTINGS = $(DAC_WORK)/settings
 define stage-settings
 	@mkdir -p $(DAC_SETTINGS)
@@ -43,21 +60,24 @@ define stage-settings
 endef
 
 # $(1) stage settings, $(2) result, $(3) further inputs, $(4) ORFS clean targets
-define restart-if-newer
-	if [ -n "$$(find $(DAC_SETTINGS)/$(1).mk $(3) -newer $(DAC_RESULTS)/$(2) 2>/dev/null)" ]; then \
+define restart-if-changed
+	@cat $(DAC_SETTINGS)/$(1).mk $(3) | md5sum > $(DAC_SETTINGS)/$(1).sum.new
+	@if [ -f $(DAC_RESULTS)/$(2) ] && ! cmp -s $(DAC_SETTINGS)/$(1).sum.new $(DAC_SETTINGS)/$(1).sum; then \
+		echo "$(1): inputs changed, stage restarted"; \
 		$(ORFS) $(4); \
 	fi
+	@mv $(DAC_SETTINGS)/$(1).sum.new $(DAC_SETTINGS)/$(1).sum
 endef
 
 DAC_CTS_SCRIPTS = clock_tree.tcl macro_clock.tcl clock_repair.tcl scan_stitch.tcl
 DAC_FLOORPLAN_INPUTS = $(FLOW_MK_DIR)/outline.mk $(wildcard $(FLOW_MK_DIR)/synthesis.mk) \
-	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) route_image.tcl), \
+	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) route_image.tcl bump_sources.tcl eco.tcl), \
 		$(wildcard $(FLOW_MK_DIR)/scripts/*.tcl))
 DAC_CTS_INPUTS = $(FLOW_MK_DIR)/sdc/dac.sdc $(wildcard $(addprefix $(FLOW_MK_DIR)/scripts/,$(DAC_CTS_SCRIPTS)))
 
 floorplan: synth
 	$(call stage-settings,place,clock tree)
-	$(call restart-if-newer,place,2_1_floorplan.odb,$(DAC_FLOORPLAN_INPUTS),clean_floorplan clean_place)
+	$(call restart-if-changed,place,2_1_floorplan.odb,$(DAC_FLOORPLAN_INPUTS),clean_floorplan clean_place)
 	$(ORFS) floorplan
 	cp $(DAC_RESULTS)/2_floorplan.odb $(DAC_RESULTS)/2_floorplan.sdc $(DAC_BUILD)/
 
@@ -68,7 +88,7 @@ place: floorplan
 
 cts: place
 	$(call stage-settings,cts,routing)
-	$(call restart-if-newer,cts,4_1_cts.odb,$(DAC_CTS_INPUTS),clean_cts)
+	$(call restart-if-changed,cts,4_1_cts.odb,$(DAC_CTS_INPUTS),clean_cts)
 	$(ORFS) cts
 	cp $(DAC_RESULTS)/4_cts.odb $(DAC_RESULTS)/4_cts.sdc $(DAC_BUILD)/
 
@@ -76,7 +96,7 @@ cts: place
 # long detailed routing.
 global-route: cts
 	$(call stage-settings,route,final)
-	$(call restart-if-newer,route,5_1_grt.odb,,clean_route)
+	$(call restart-if-changed,route,5_1_grt.odb,,clean_route)
 	$(ORFS) grt
 
 route: global-route
@@ -153,3 +173,29 @@ clean-floorplan:
 
 clean-place:
 	$(ORFS) clean_place
+
+# Hold repair on the routed design, as a variant of the final stage whose
+# report and GDS the stock flow then writes. It replaces the final results,
+# and is redone only when its inputs hash differently.
+ECO_HOLD_MARGIN ?= 8
+ECO_CLOCK_SLEW ?= 60
+DAC_ECO_RESULTS = $(DAC_WORK)/results/asap7/dac/eco
+DAC_ECO_INPUTS = $(DAC_RESULTS)/6_final.odb $(DAC_RESULTS)/6_final.spef \
+	$(FLOW_MK_DIR)/scripts/eco.tcl $(FLOW_MK_DIR)/sdc/dac.sdc
+eco:
+	@mkdir -p $(DAC_ECO_RESULTS)
+	@{ cat $(DAC_ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW); } | md5sum > $(DAC_ECO_RESULTS)/inputs.sum.new
+	if [ -f $(DAC_ECO_RESULTS)/6_final.gds ] && \
+		cmp -s $(DAC_ECO_RESULTS)/inputs.sum.new $(DAC_ECO_RESULTS)/inputs.sum; then \
+		echo "eco: inputs unchanged"; \
+	else \
+		rm -f $(DAC_ECO_RESULTS)/inputs.sum $(DAC_ECO_RESULTS)/6_* && \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+			ECO_ODB=$(DAC_RESULTS)/6_final.odb ECO_SPEF=$(DAC_RESULTS)/6_final.spef \
+			ECO_OUT=$(DAC_ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
+		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+		mv $(DAC_ECO_RESULTS)/inputs.sum.new $(DAC_ECO_RESULTS)/inputs.sum; \
+	fi
+	cp $(DAC_ECO_RESULTS)/6_final.odb $(DAC_ECO_RESULTS)/6_final.gds $(DAC_ECO_RESULTS)/6_final.v \
+		$(DAC_ECO_RESULTS)/6_final.sdc $(DAC_BUILD)/
+	$(MAKE) -f $(FLOW_MK_DIR)/flow.mk route-image

@@ -1,4 +1,4 @@
-include = "signoff/dac.limits.toml"
+include = ["signoff/dac.limits.toml", "signoff/dac.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,122 @@
+# Hold repair on the routed design, from its extracted parasitics at every
+# corner. Only new and moved cells are placed, and only nets whose pins
+# changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+source $::env(DAC_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_propagated_clock [all_clocks]
+
+proc pin_places {block} {
+  set places [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
+    }
+    dict set places [$net getName] $pins
+  }
+  return $places
+}
+
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  puts [format "eco: %s setup %.1f hold %.1f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+set before [pin_places $block]
+
+remove_fillers
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+
+# unchanged cells stay where they are
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+# A few leaves of the gated clocks end up with sinks far from their buffer,
+# whose slew then breaks the clock limit. Such a buffer moves to the middle
+# of its sinks.
+set leaf_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set name [get_full_name [get_cells -of_objects $driver]]
+  if {$name ni $leaf_drivers} {
+    lappend leaf_drivers $name
+  }
+}
+foreach name $leaf_drivers {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  set x_low 1e9
+  set y_low 1e9
+  set x_high -1e9
+  set y_high -1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set x_low [expr {min($x_low, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+  $inst setPlacementStatus PLACED
+  puts "eco: clock buffer $name moved to the middle of [$net getName]"
+}
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# nets whose pins were added, removed or moved lose their wires
+set after [pin_places $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $rerouted nets to route"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+write_db $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
+file copy -force $::env(ECO_OUT)/6_1_fill.sdc $::env(ECO_OUT)/6_final.sdc
