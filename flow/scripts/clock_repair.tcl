@@ -6,6 +6,8 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] macro_clock.tcl]
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_leaves.tcl]
+dac_center_clock_leaves 60.0
 repair_timing_helper
 detailed_placement
 check_placement -verbose

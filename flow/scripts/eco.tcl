@@ -47,41 +47,8 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
-# A few leaves of the gated clocks end up with sinks far from their buffer,
-# whose slew then breaks the clock limit. Such a buffer moves to the middle
-# of its sinks.
-set leaf_drivers {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
-    continue
-  }
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set name [get_full_name [get_cells -of_objects $driver]]
-  if {$name ni $leaf_drivers} {
-    lappend leaf_drivers $name
-  }
-}
-foreach name $leaf_drivers {
-  set inst [$block findInst $name]
-  set net [[$inst findITerm Y] getNet]
-  set x_low 1e9
-  set y_low 1e9
-  set x_high -1e9
-  set y_high -1e9
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set x_low [expr {min($x_low, $x)}]
-    set y_low [expr {min($y_low, $y)}]
-    set x_high [expr {max($x_high, $x)}]
-    set y_high [expr {max($y_high, $y)}]
-  }
-  $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
-  $inst setPlacementStatus PLACED
-  puts "eco: clock buffer $name moved to the middle of [$net getName]"
-}
+source [file join [file dirname [info script]] clock_leaves.tcl]
+dac_center_clock_leaves $::env(ECO_CLOCK_SLEW)
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
@@ -107,9 +74,10 @@ dict for {name pins} $after {
 }
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $rerouted nets to route"
 global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+if {$rerouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
