@@ -7,8 +7,9 @@ the failing case, its severity, the fix now in the specification and the test
 or run that covers it. Bench runs are named by their plusargs
 (``test=fences`` is the run ``+test=fences``). A run named here covers the case
 only as far as the bench record says it passed; misses are listed in the
-project's pending list. The Murphi models of the ordering rules are not yet
-finished, so no case here rests on them.
+project's pending list. The ordering findings R2, R3 and R4 are also
+model-checked (Protocol models). Their variants of the design fail there, and
+each trace is a directed case of the bench run named below.
 
 Findings of the first review
 ----------------------------

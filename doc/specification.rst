@@ -202,17 +202,20 @@ register at the port is the buffer's head, loaded when it is empty or when
 
 Acceptance also stops while ``hold`` from the fence unit is high and while
 the walker offers an answer to the pipe. The walker's answer is written in the
-first cycle in which S4 holds no check.
+first cycle in which S4 holds no check. It also waits for a free entry in the
+answer buffer and in the fault-record queue.
 
 Outstanding checks
 ~~~~~~~~~~~~~~~~~~
 
 Each pipe keeps two counters of outstanding checks, one for each epoch. A check
 takes the epoch that the fence unit shows at its acceptance edge, and the
-counter of that epoch counts it at that same edge. Its answer decrements the
-counter of its epoch at the edge at which the bridge takes it. Counting the
-accept late would let a fence complete early: the old counter could read zero
-while a check accepted before the fence was still on its way to it.
+counter of that epoch counts it at that same edge. A check accepted at the edge
+at which a fence flips the epoch therefore belongs to the old epoch, and the
+fence waits for it. Its answer decrements the counter of its epoch at the edge
+at which the bridge takes it. Counting the accept late would let a fence
+complete early: the old counter could read zero while a check accepted before
+the fence was still on its way to it.
 
 Misses and the walker
 ---------------------
@@ -229,6 +232,8 @@ A walk always reads all three tables for its check, whichever parts missed:
 The walk's verdict answers the check, through the answer buffer of its pipe,
 so a check never passes through the caches twice. A walk that fills answers
 when its fill is granted and found fresh, so a stale walk never answers twice.
+The walker takes its next miss only when that answer has been taken and the
+last fill beat driven.
 A walk that ends in ``BUS_ERROR`` or ``TABLE_ERROR`` writes nothing and answers
 at once. The walker then fills both
 copies from what it read. A check that is denied by a walk fault makes no fill.
@@ -267,7 +272,9 @@ is the one whose tag already matches, else an invalid way, else ``victim``.
 The merged tag word sets the chosen way's valid and tag and flips ``victim``.
 The tag word comes back from pipe 0 over a 47-bit return path, so both ways
 are merged from the current word, never from a copy that another fill has
-changed.
+changed. The word stays in pipe 0's S2 flip-flops from its read beat until the
+merge, because those flip-flops load only after a read and no lookup reads
+while the pipes are held.
 
 The fill bus carries a read strobe, 64 data bits, an 8-bit index and one write
 enable per macro. It is registered at the walker and again in each pipe beside
@@ -283,6 +290,10 @@ its context index or its granule set, drops everything, or software writes
 it, writes nothing, and starts again from its first read. Because fills start
 only after the walk's last read, and invalidates wait while the grant is held,
 no invalidate can fall between the stale test and the walk's last write.
+
+The window opens when the walker takes the check from its miss queue, before
+its first read address is issued. The walker sees each invalidate before any
+grant that follows it.
 
 Fence and invalidate unit
 -------------------------
@@ -329,7 +340,8 @@ another. The registers live on the core side.
 The ring side keeps a list of the requests that it has taken and not yet
 answered (at most four). When it sees the core enter reset it answers each of
 them with ``ERROR`` reason 1, in order, and while the core stays in reset it
-answers new requests the same way.
+answers new requests the same way. A request whose answer it has already taken
+from the crossing keeps that answer.
 
 Fault records leave each pipe's queue in order. The two queues take turns
 into the crossing, and answers to requests go first.
@@ -353,11 +365,13 @@ synchronizer is bypassed and the reset port acts directly.
 Each domain raises a flag while it is in reset. The other domain echoes the
 flag back through a two-flop synchronizer, and the flag falls only after the
 echo has been seen for seven cycles of its own clock, so even a reset of one
-cycle is seen by the other side. A side clears its FIFO pointers only while the
-other side is known to be holding its own, so neither side can read a pointer
-that the other has just cleared. The ring side's view of the core reset drives
-both the ``ERROR`` answers and the FIFO clear, so the two always agree. The
-two FIFOs, the reset indications and the static ``ring_id`` are the only
+cycle is seen by the other side. While its own flag is raised a side takes
+nothing from the crossing, so after a core reset the core takes no command
+until the ring side has seen that reset. A side clears its FIFO pointers only
+while the other side is known to be holding its own, so neither side can read a
+pointer that the other has just cleared. The ring side's view of the core reset
+drives both the ``ERROR`` answers and the FIFO clear, so the two always agree.
+The two FIFOs, the reset indications and the static ``ring_id`` are the only
 signals that cross between the domains.
 
 Clock gates use the kit's ICG cells behind ``dac_clock_gate``, with the test

@@ -228,6 +228,7 @@ module dac_ring_root (
           entry.taken = $realtime;
           entry.error_required = !rst_n && $realtime - core_low_since > RESET_MARGIN;
           pending.push_back(entry);
+          dac_tb_env::node_requests++;
           if (sending.op == 3'd0 && sending.address[11:0] == 12'h040)
             dac_tb_env::fence_taken(sending.data);
         end else begin

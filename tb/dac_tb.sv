@@ -233,8 +233,10 @@ module dac_tb;
     .out_data(ring_out_data)
   );
 
-  // core reset monitor
-  int core_low = 0;
+  // core reset monitor, from rst_n as sampled at the last three edges. The
+  // block is in reset from the second edge after the port is seen low, so a
+  // pulse of one cycle counts as well.
+  bit [2:0] core_low = 3'b000;
   longint core_resets = 0;
   longint release_cycle = -1;
   longint first_ready_cycle = -1;
@@ -261,7 +263,7 @@ module dac_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (core_low >= 2) begin
+    if (core_low[1]) begin
       if ((check0_req_ready || check1_req_ready || check0_rsp_valid || check1_rsp_valid || axi_arvalid || axi_rready)
           && !ready_reported) begin
         dac_tb_env::fail($sformatf("core in reset but req_ready %b%b rsp_valid %b%b arvalid %b rready %b",
@@ -269,7 +271,7 @@ module dac_tb;
                                    axi_arvalid, axi_rready));
         ready_reported = 1'b1;
       end
-      if (core_low == 2) begin
+      if (!core_low[2]) begin
         core_resets++;
         dac_tb_env::core_reset();
         dac_tb_env::ledgers_lossy();
@@ -292,9 +294,9 @@ module dac_tb;
         port_ready_offered[1] = check1_req_valid;
       end
     end
-    if (rst_n && core_low > 0)
+    if (rst_n && core_low[0])
       release_cycle = cycle;
-    core_low = rst_n ? 0 : core_low + 1;
+    core_low = {core_low[1:0], !rst_n};
   end
 
   // Where the first read of one address falls within a time in which both
@@ -305,6 +307,20 @@ module dac_tb;
   longint both_low_cycles = 0;
   longint watch_low_before = 0;
   longint watch_low_after = 0;
+
+  // the longest time in which both ports refuse checks, and the accepts
+  // after which req_ready of their port falls
+  longint both_low_longest = 0;
+  longint closing_accepts [2] = '{0, 0};
+  bit accepted_last [2] = '{1'b0, 1'b0};
+
+  always @(posedge clk) begin
+    if (accepted_last[0] && !check0_req_ready)
+      closing_accepts[0]++;
+    if (accepted_last[1] && !check1_req_ready)
+      closing_accepts[1]++;
+    accepted_last = '{check0_req_valid && check0_req_ready, check1_req_valid && check1_req_ready};
+  end
 
   always @(posedge clk) begin
     if (axi_arvalid && axi_arready && axi_araddr == watch_address && !watch_seen) begin
@@ -319,6 +335,8 @@ module dac_tb;
         watch_low_after++;
     end
     both_low_cycles = (check0_req_ready || check1_req_ready) ? 0 : both_low_cycles + 1;
+    if (both_low_cycles > both_low_longest)
+      both_low_longest = both_low_cycles;
   end
 
   // progress watchdog
@@ -1291,6 +1309,85 @@ module dac_tb;
     dac_tb_env::axi_latency_max = 14;
   endtask
 
+  // Device 4 is cached with its first line, which allows region 0x0010, and
+  // device 1 shares its context index but has no range there. A check of
+  // device 1 to that region misses, and both ports then offer more of them
+  // on every cycle, so checks keep arriving while its walks fill the index.
+  // Every one is denied NO_RANGE, and none sees the descriptors of device 4.
+  task automatic lookup_during_fill();
+    bit [15:0] cached = device_rid[4];
+    bit [15:0] rid = device_rid[1];
+    bit [45:0] address = {30'h0010, 4'h1, 12'h040};
+    int id;
+    for (int round = 0; round < 4; round++) begin
+      dac_tb_env::axi_latency_min = 2 + 4 * round;
+      dac_tb_env::axi_latency_max = 2 + 4 * round;
+      id = post_invalidate(INVALIDATE_DEVICE, {16'h0, rid}, 0);
+      ring_wait(id);
+      lone_check("lookup during a fill", round % 2, cached, address, 1'b0, 1'b0);
+      lone_check("lookup during a fill", 1 - round % 2, cached, address | 46'h2000, 1'b1, 1'b1);
+
+      both_low_longest = 0;
+      dac_tb_env::push_request(round % 2, request_at(rid, address, 13'd8, 1'b0));
+      for (int i = 0; i < 48; i++)
+        for (int port = 0; port < 2; port++)
+          dac_tb_env::push_request(port, request_at(rid, {30'h0010 + 30'(i % 8), 4'(i), 12'h040}, 13'd8, 1'(port)));
+      wait_answers();
+      if (both_low_longest < 6)
+        dac_tb_env::fail($sformatf("lookup during a fill: both ports refused checks for at most %0d cycles, the fill has 6 beats",
+                                   both_low_longest));
+    end
+    dac_tb_env::axi_latency_min = 3;
+    dac_tb_env::axi_latency_max = 14;
+  endtask
+
+  // Regions A and B fill the two ways of set 0x45, and the victim is A's
+  // way. A check to region C of the set and, one cycle later, a check to B
+  // by a device whose context is not cached both read that tag word and
+  // miss. C's fill takes A's way, and B's fill must not put A back, so the
+  // check to A that follows is judged by A's own word and not by C's.
+  task automatic full_set_misses();
+    bit [29:0] region_a = 30'h3045;
+    bit [29:0] region_b = 30'h0145;
+    bit [29:0] region_c = 30'h3145;
+    bit [15:0] other = device_rid[0];
+    dac_ref_model::dac_tables now;
+    int change;
+    int id;
+    int port;
+    longint reads;
+
+    change = dac_tb_env::edit_begin();
+    now = dac_tb_env::tables();
+    now.poke(granule_address(region_a), {16{WIDE_WORLD}});
+    now.poke(granule_address(region_b), {16{WIDE_WORLD}});
+    now.poke(granule_address(region_c), {16{4'h0}});
+    dac_tb_env::edit_end();
+    ring_write(12'h034, {2'b0, region_a}, change);
+
+    for (int round = 0; round < 4; round++) begin
+      port = round % 2;
+      id = post_invalidate(INVALIDATE_GRANULE, {2'b0, region_a}, 0);
+      id = post_invalidate(INVALIDATE_DEVICE, {16'h0, other}, 0);
+      ring_wait(id);
+      lone_check("full set", port, WIDE_RID, {region_a, 4'h1, 12'h100}, 1'b0, 1'b0);
+      lone_check("full set", port, WIDE_RID, {region_b, 4'h2, 12'h100}, 1'b0, 1'b0);
+      lone_check("full set", 1 - port, WIDE_RID, {region_a, 4'h3, 12'h100}, 1'b1, 1'b1);
+      lone_check("full set", 1 - port, WIDE_RID, {region_b, 4'h4, 12'h100}, 1'b0, 1'b1);
+
+      // On one port C is walked first. Across the ports either may be, and
+      // B's fill first leaves A cached, so only the verdicts are judged.
+      dac_tb_env::push_request(port, request_at(WIDE_RID, {region_c, 4'h5, 12'h100}, 13'd8, 1'b0));
+      dac_tb_env::push_request(round < 2 ? port : 1 - port,
+                               request_at(other, {region_b, 4'h6, 12'h100}, 13'd8, 1'b0, round < 2 ? 0 : 1));
+      wait_answers();
+      reads = dac_tb_env::axi_reads;
+      lone_check("full set", 1 - port, WIDE_RID, {region_a, 4'h7, 12'h100}, 1'b0, 1'b0);
+      if (round < 2 && dac_tb_env::axi_reads == reads)
+        dac_tb_env::fail($sformatf("full set: region %07x hit after region %07x took its way", region_a, region_c));
+    end
+  endtask
+
   task automatic test_misses();
     dac_ref_model::dac_tables now = dac_tb_env::tables();
     bit [29:0] regions [$];
@@ -1378,6 +1475,8 @@ module dac_tb;
     cached_denials();
     granule_tags();
     walk_during_clear();
+    lookup_during_fill();
+    full_set_misses();
 
     // mixed
     push_random(0, 300, 1);
@@ -1454,6 +1553,149 @@ module dac_tb;
     world_dt_base = base;
   endtask
 
+  // Region A is cached alone in set 0x67 when its word changes and its
+  // INV_GRANULE is written. A check to region B of the set follows at each
+  // offset from the moment the write is taken at ring_in, four times each
+  // since the crossing moves hold by a cycle, so that some check is accepted
+  // in the cycle in which hold rises and reads the old tag word. After the
+  // WRITE_ACK and B's answer, a check to A walks and sees the new word.
+  task automatic invalidate_beside_miss();
+    bit [29:0] region_a = 30'h2067;
+    bit [29:0] region_b = 30'h2167;
+    int id;
+    int offset;
+    int port;
+    int held = 0;
+    longint taken;
+    longint closing;
+    longint reads;
+    dac_tb_env::rsp_ready_percent = '{100, 100};
+    dac_tb_env::ring_gap_max = 0;
+    for (int trial = 0; trial < 64; trial++) begin
+      offset = trial % 16;
+      port = trial % 2;
+      id = post_invalidate(INVALIDATE_GRANULE, {2'b0, region_a}, 0);
+      ring_wait(id);
+      lone_check("invalidate beside a miss", port, WIDE_RID, {region_a, 4'h3, 12'h200}, 1'b0, 1'b0);
+
+      taken = dac_tb_env::node_requests;
+      id = edit_word(granule_address(region_a), {16{trial % 2 ? 4'h0 : WIDE_WORLD}}, INVALIDATE_GRANULE,
+                     {2'b0, region_a});
+      while (dac_tb_env::node_requests == taken)
+        @(posedge clk);
+      wait_cycles(offset);
+      closing = closing_accepts[port];
+      dac_tb_env::push_request(port, request_at(WIDE_RID, {region_b, 4'h3, 12'h200}, 13'd8, 1'b0));
+      ring_wait(id);
+      wait_answers();
+      if (closing_accepts[port] != closing)
+        held++;
+
+      reads = dac_tb_env::axi_reads;
+      lone_check("invalidate beside a miss", 1 - port, WIDE_RID, {region_a, 4'h3, 12'h200}, 1'b0, 1'b0);
+      if (dac_tb_env::axi_reads == reads)
+        dac_tb_env::fail($sformatf("invalidate beside a miss: region %07x hit after its INV_GRANULE (offset %0d)",
+                                   region_a, offset));
+    end
+    $display("invalidate beside a miss: %0d of 64 checks were the last accepted before req_ready fell", held);
+    if (held == 0)
+      dac_tb_env::fail("invalidate beside a miss: no check was accepted in the cycle in which the pipes were held");
+    dac_tb_env::ring_gap_max = 2;
+  endtask
+
+  // A check of device 0 misses, and device 0 is revoked with INV_DEVICE
+  // posted at each cycle offset from shortly before the check to after its
+  // fill. Every check accepted after the WRITE_ACK is denied NO_DEVICE.
+  task automatic invalidate_during_walk();
+    bit [15:0] rid = device_rid[0];
+    bit [45:0] address = {30'h0100, 4'h2, 12'h300};
+    bit [63:0] revoked = device_word(0);
+    int id;
+    revoked[0] = 1'b0;
+    dac_tb_env::rsp_ready_percent = '{100, 100};
+    dac_tb_env::axi_latency_min = 6;
+    dac_tb_env::axi_latency_max = 6;
+    dac_tb_env::ring_gap_max = 0;
+    for (int offset = -20; offset < 60; offset++) begin
+      id = edit_word(entry_address(rid), device_word(0), INVALIDATE_DEVICE, {16'h0, rid});
+      ring_wait(id);
+      if (offset < 0) begin
+        id = edit_word(entry_address(rid), revoked, INVALIDATE_DEVICE, {16'h0, rid});
+        wait_cycles(-offset);
+        dac_tb_env::push_request(offset & 1, request_at(rid, address, 13'd8, 1'b0));
+      end else begin
+        dac_tb_env::push_request(offset & 1, request_at(rid, address, 13'd8, 1'b0));
+        wait_cycles(offset);
+        id = edit_word(entry_address(rid), revoked, INVALIDATE_DEVICE, {16'h0, rid});
+      end
+      ring_wait(id);
+      for (int i = 0; i < 4; i++)
+        dac_tb_env::push_request(i % 2, request_at(rid, address + 46'(i * 46'h1000), 13'd8, 1'(i / 2)));
+      wait_answers();
+    end
+    id = edit_word(entry_address(rid), device_word(0), INVALIDATE_DEVICE, {16'h0, rid});
+    ring_wait(id);
+    dac_tb_env::ring_gap_max = 2;
+  endtask
+
+  // Region A of set 0x89 is walked, and its word changes with an
+  // INV_GRANULE posted at each cycle offset from the walk's first read. A
+  // walk that the invalidate made stale starts again. Any other filled
+  // before the clear, so the check to A after the WRITE_ACK walks again.
+  task automatic invalidate_during_fill();
+    bit [29:0] region = 30'h2089;
+    bit [45:0] word_address = granule_address(region);
+    int id;
+    int walks;
+    int again;
+    int filled = 0;
+    int restarted = 0;
+    longint start;
+    dac_tb_env::rsp_ready_percent = '{100, 100};
+    dac_tb_env::axi_latency_min = 10;
+    dac_tb_env::axi_latency_max = 10;
+    dac_tb_env::ring_gap_max = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      id = post_invalidate(INVALIDATE_GRANULE, {2'b0, region}, 0);
+      ring_wait(id);
+      dac_tb_env::axi_log_address.delete();
+      dac_tb_env::axi_log_length.delete();
+      dac_tb_env::axi_logging = 1'b1;
+      dac_tb_env::push_request(offset % 2, request_at(WIDE_RID, {region, 4'h9, 12'h010}, 13'd8, 1'b0));
+      start = cycle;
+      while (dac_tb_env::axi_log_address.size() == 0 && cycle - start < 2000)
+        @(posedge clk);
+      wait_cycles(offset);
+      id = edit_word(word_address, {16{offset % 2 ? 4'h0 : WIDE_WORLD}}, INVALIDATE_GRANULE, {2'b0, region});
+      ring_wait(id);
+      wait_answers();
+      walks = 0;
+      foreach (dac_tb_env::axi_log_address[i])
+        walks += dac_tb_env::axi_log_address[i] == entry_address(WIDE_RID);
+
+      dac_tb_env::axi_log_address.delete();
+      dac_tb_env::axi_log_length.delete();
+      lone_check("invalidate during a fill", 1 - offset % 2, WIDE_RID, {region, 4'h9, 12'h010}, 1'b0, 1'b0);
+      dac_tb_env::axi_logging = 1'b0;
+      again = 0;
+      foreach (dac_tb_env::axi_log_address[i])
+        again += dac_tb_env::axi_log_address[i] == word_address;
+      if (walks > 1)
+        restarted++;
+      else if (again == 0)
+        dac_tb_env::fail($sformatf("invalidate during a fill: region %07x hit after its INV_GRANULE (offset %0d)",
+                                   region, offset));
+      else
+        filled++;
+    end
+    $display("invalidate during a fill: %0d walks started again, %0d cleared after their fill", restarted, filled);
+    if (restarted == 0 || filled == 0)
+      dac_tb_env::fail("invalidate during a fill: the offsets did not reach both outcomes");
+    dac_tb_env::axi_latency_min = 5;
+    dac_tb_env::axi_latency_max = 20;
+    dac_tb_env::ring_gap_max = 2;
+  endtask
+
   task automatic test_invalidates();
     int id;
     dac_tb_env::axi_latency_min = 5;
@@ -1508,6 +1750,12 @@ module dac_tb;
     set_level0(0, level0_standard[0], 1'b1);
     set_level0(1, level0_standard[1], 1'b1);
     move_device_table(DT_BASE_STANDARD);
+    wait_answers();
+    wait_ring_idle();
+
+    invalidate_beside_miss();
+    invalidate_during_walk();
+    invalidate_during_fill();
     drain();
   endtask
 
@@ -1515,6 +1763,7 @@ module dac_tb;
   // misses keep walking, so some fence is taken right after an accept.
   task automatic test_fences();
     int id;
+    longint taken;
     prepare_hits();
     dac_tb_env::axi_latency_min = 6;
     dac_tb_env::axi_latency_max = 20;
@@ -1534,6 +1783,39 @@ module dac_tb;
       id = post_fence();
       wait_answers();
       wait_ring_idle();
+    end
+    // One check at each cycle offset from the moment a FENCE is taken at
+    // ring_in, with nothing else outstanding, so that at some offset it is
+    // accepted at the edge at which the epoch flips. The crossing moves that
+    // edge by a cycle, so every offset is tried four times.
+    for (int trial = 0; trial < 64; trial++) begin
+      taken = dac_tb_env::node_requests;
+      id = post_fence();
+      while (dac_tb_env::node_requests == taken)
+        @(posedge clk);
+      wait_cycles(trial % 16);
+      dac_tb_env::push_request(trial % 2, hit_request());
+      ring_wait(id);
+      wait_answers();
+    end
+
+    // Both ports offer misses on every cycle, and port 0 takes no answer, so
+    // the FENCE written meanwhile must wait until port 0 takes them again.
+    id = post_invalidate(INVALIDATE_ALL, 32'h0, 0);
+    ring_wait(id);
+    for (int round = 0; round < 3; round++) begin
+      dac_tb_env::rsp_ready_percent = '{0, 100};
+      for (int i = 0; i < 120; i++)
+        for (int port = 0; port < 2; port++)
+          dac_tb_env::push_request(port, thrash_request());
+      wait_cycles(40 + 30 * round);
+      id = post_fence();
+      wait_cycles(600);
+      if (dac_tb_env::ring_state[id] != dac_tb_env::RING_PENDING)
+        dac_tb_env::fail("a FENCE completed while port 0 had taken no answer since before it");
+      dac_tb_env::rsp_ready_percent = '{100, 100};
+      ring_wait(id);
+      wait_answers();
     end
     dac_tb_env::ring_gap_max = 2;
     drain();
@@ -1716,6 +1998,67 @@ module dac_tb;
       $display("note: no fault record reached a count of 255");
   endtask
 
+  // A FENCE waits for checks whose answers port 0 does not take, with three
+  // requests queued behind it in the node, when rst_n is low for one cycle.
+  // The four are answered with ERROR reason 1, and requests written once
+  // the block is out of reset are answered normally.
+  task automatic short_core_reset(real delay);
+    int held [4];
+    int later [2];
+    longint start;
+    dac_tb_env::rsp_ready_percent = '{0, 100};
+    dac_tb_env::ring_gap_max = 0;
+    push_random(0, 6, 0);
+    wait_requests_sent();
+    wait_cycles(20);
+    held[0] = post_fence();
+    held[1] = dac_tb_env::ring_post(3'd1, node_address(12'h000), 32'h0, 0);
+    held[2] = post_invalidate(INVALIDATE_ALL, 32'h0, 0);
+    held[3] = dac_tb_env::ring_post(3'd1, node_address(12'h008), 32'h0, 0);
+    start = cycle;
+    while ((dac_tb_env::ring_queue.size() > 0 || dac_tb_env::ring_sending) && cycle - start < 4000)
+      @(posedge clk);
+    wait_ring_cycles(20);
+    foreach (held[i])
+      if (dac_tb_env::ring_state[held[i]] != dac_tb_env::RING_PENDING)
+        dac_tb_env::fail($sformatf("short core reset: request %0d was answered before the reset", i));
+
+    @(posedge clk);
+    #(delay);
+    rst_n = 1'b0;
+    #(core_period);
+    rst_n = 1'b1;
+    clear_requests();
+    dac_tb_env::rsp_ready_percent = '{100, 100};
+    foreach (held[i]) begin
+      ring_wait(held[i]);
+      if (dac_tb_env::ring_answer_op[held[i]] != 3'd4 || dac_tb_env::ring_answer_data[held[i]] != 32'd1)
+        dac_tb_env::fail($sformatf("short core reset: request %0d held by the node was answered op %0d data %08x",
+                                   i, dac_tb_env::ring_answer_op[held[i]], dac_tb_env::ring_answer_data[held[i]]));
+    end
+
+    wait_ring_cycles(100);
+    later[0] = dac_tb_env::ring_post(3'd1, node_address(12'h000), 32'h0, 0);
+    later[1] = post_fence();
+    foreach (later[i]) begin
+      ring_wait(later[i]);
+      if (!ring_good(later[i]))
+        dac_tb_env::fail($sformatf("short core reset: request %0d written after the reset was answered op %0d data %08x",
+                                   i, dac_tb_env::ring_answer_op[later[i]], dac_tb_env::ring_answer_data[later[i]]));
+    end
+    set_dt_base(world_dt_base, 1'b1);
+    for (int i = 0; i < 5; i++)
+      set_level0(i, level0_standard[i], 1'b0);
+    set_level0(31, level0_standard[31], 1'b1);
+    set_enable(1'b1);
+    dac_tb_env::ring_gap_max = 2;
+    push_random(0, 100, 2);
+    push_random(1, 100, 2);
+    wait_answers();
+    wait_ring_idle();
+    settle_faults();
+  endtask
+
   // core reset alone
   task automatic test_core_reset();
     dac_ref_model::dac_tables now;
@@ -1835,6 +2178,8 @@ module dac_tb;
       id = post_invalidate(INVALIDATE_DEVICE, {16'h0, device_rid[0]}, change);
       ring_wait(id);
     end
+    short_core_reset(0.3);
+    short_core_reset(0.9);
     push_random(0, 300, 2);
     push_random(1, 300, 2);
     drain();

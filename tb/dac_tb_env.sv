@@ -124,6 +124,7 @@ package dac_tb_env;
   realtime ring_first_ready = 0.0;
   bit ring_first_offered = 1'b0;
   int ring_forwarding = 0;
+  longint node_requests = 0;
   bit ring_sending = 1'b0;
   bit fault_pair_open = 1'b0;
 
