@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place cts global-route route final outline floorplan-check \
 	floorplan-check-bad layout-image route-image clock-report reserved-tracks-check \
-	reserved-tracks-check-bad clean-floorplan clean-place eco
+	reserved-tracks-check-bad clean-floorplan clean-place eco bump-sources
 
 # A fresh checkout gives every source a new date. While the synthesis inputs
 # hash as before, the kept results are made newer than their sources, so the
@@ -141,6 +141,11 @@ reserved-tracks-check-bad:
 	grep -q "FAIL  signal: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
 	grep -q "FAIL  supply: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
 	grep -q "FAIL  fill: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
+
+# IR-drop feed points of the bumps, written into the sign-off configuration
+bump-sources:
+	BUMP_DB=$(DAC_BUILD)/6_final.odb BUMP_TOML=$(DAC_ROOT)/signoff/dac.bumps.toml \
+		openroad -exit -no_init $(FLOW_MK_DIR)/scripts/bump_sources.tcl
 
 # outline from the synthesized area; rewrites flow/outline.mk
 OUTLINE_FILE ?= $(FLOW_MK_DIR)/outline.mk
