@@ -70,10 +70,13 @@ IR drop (run again with the bump feed points)
 
 The whole run fed each supply at its M9 pins. With the bump feed points of
 the specification (Floorplan and power grid), run alone on the same
-database, the drop is 1.95% on VDD and 2.98% on VSS against 3%. The worst
-VSS point is the south-west corner of pipe 0's first range macro, farthest
-from a VSS bump. The margin depends on how the SoC's bump grid falls on the
-block, which the specification fixes only by its pitch.
+database, the drop was 1.95% on VDD and 2.98% on VSS against 3%, with four
+feed points on each strap under a pad. A pad touches its straps along their
+whole width under it, so the points were set 2 um apart along each strap,
+which gives 1.93% on VDD and 2.15% on VSS. The worst VSS point is the
+south-west corner of pipe 0's first range macro, farthest from a VSS bump.
+The margin depends on how the SoC's bump grid falls on the block, which the
+specification fixes only by its pitch.
 
 Fixes taken into R2
 -------------------
@@ -92,9 +95,10 @@ Not clean
 ---------
 
 A trial of the hold stage on R1 inserted 27 buffers on 54 nets, but detailed
-routing of that change did not converge (759 violations after the first pass,
-729 after the second) and was stopped. The stage now routes only when it
-changes something. The clock input pins of several clock gates fed by the
+routing of the changed nets between the kept wires did not converge (759
+violations after the first pass, 729 after the second) and was stopped. The
+stage now routes nothing when it changes nothing, and otherwise routes every
+signal and clock net again along the guides. The clock input pins of several clock gates fed by the
 taps of the macro clock remain at up to 83 ps at SS in the placement
 estimate. Sign-off does not count those pins in its clock slew, so they are
 recorded here as a weakness.

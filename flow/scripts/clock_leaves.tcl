@@ -40,8 +40,8 @@ proc ::dac_center_clock_leaves {limit_ps} {
       incr count
     }
     dict set moves $name [list [$inst getLocation] [dac_leaf_slew $net_name]]
-    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
   }
   if {![dict size $moves]} {
     return 0

@@ -1,6 +1,5 @@
 # Hold repair on the routed design, from its extracted parasitics at every
-# corner. Only new and moved cells are placed, and only nets whose pins
-# changed are routed again.
+# corner. Only new cells are placed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -47,9 +46,6 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
-source [file join [file dirname [info script]] clock_leaves.tcl]
-dac_center_clock_leaves $::env(ECO_CLOCK_SLEW)
-
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 foreach inst $fixed {
@@ -59,22 +55,24 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# nets whose pins were added, removed or moved lose their wires
+# A route of the changed nets alone, between the kept wires, did not converge
+# (R1: 759 violations, 729 after a second pass). When anything changed, every
+# signal and clock wire is routed again along the guides.
 set after [pin_places $block]
-set rerouted 0
+set changed 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $rerouted nets to route"
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets changed"
 global_route -end_incremental
-if {$rerouted > 0} {
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 }
