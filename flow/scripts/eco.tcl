@@ -46,6 +46,17 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
+# Leaves whose routed clock slew is still over the limit get the move of the
+# tree stage. Judging a move needs placement estimates, so the routed
+# parasitics are read again afterwards.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+dac_center_clock_leaves $::env(ECO_CLOCK_SLEW)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# slew close to the Liberty limit, as on a scan-out driver of R2
+repair_design -slew_margin 5
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 foreach inst $fixed {
