@@ -39,6 +39,15 @@ low for about 270 cycles while the caches are cleared, and software must write
 the level-0 entries again. Checks in flight at a core reset are dropped without
 an answer, so the bridge must not wait for them.
 
+A known defect is open. ``axi_arvalid`` is gated by the synchronized core
+reset, so it falls only at the second edge that sees ``rst_n`` low. If
+``rst_n`` is low at a single edge while a read is pending, the fabric leaves
+reset with the read still offered, and the block then withdraws it, which
+breaks the AXI handshake rule. A reset held low for two edges or more is
+clean. Until the fix (gating ``axi_arvalid`` with the first synchronizer stage
+as well) is made, the SoC must hold ``rst_n`` low for at least two cycles of
+``clk``.
+
 The ring root must take every packet that reaches it without waiting for
 anything else, or the ring can deadlock. ``ring_id`` is tied at the SoC level
 and must not change while the ring is out of reset.
