@@ -115,13 +115,15 @@ route-image:
 		IMAGE_ODB=$(DAC_BUILD)/6_final.odb IMAGE_FILE=$(DAC_BUILD)/6_final.png
 
 # clock latency, skew and macro clock lead, from the extracted parasitics
-# of the final stage or the placement estimate of an earlier one
+# of the final stage (after the hold stage, once it has run) or the placement
+# estimate of an earlier one
 CLOCK_REPORT_STAGE ?= 6_final
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/clock_report.tcl \
 		CLOCK_REPORT_ODB=$(DAC_BUILD)/$(CLOCK_REPORT_STAGE).odb \
 		CLOCK_REPORT_SDC=$(DAC_BUILD)/$(CLOCK_REPORT_STAGE).sdc \
-		$(if $(filter 6_final,$(CLOCK_REPORT_STAGE)),CLOCK_REPORT_SPEF=$(DAC_RESULTS)/6_final.spef) \
+		$(if $(filter 6_final,$(CLOCK_REPORT_STAGE)),CLOCK_REPORT_SPEF=$(firstword \
+			$(wildcard $(DAC_ECO_RESULTS)/6_final.spef) $(DAC_RESULTS)/6_final.spef)) \
 		RUN_LOG_NAME_STEM=clock_report_$(CLOCK_REPORT_STAGE) \
 		> $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt
 	grep -v "^read_\|^\[" $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt
