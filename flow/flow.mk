@@ -140,7 +140,7 @@ reserved-tracks-check-bad:
 		CHECK_ROUTED_ODB=$(DAC_BUILD)/6_final.odb RUN_LOG_NAME_STEM=check_reserved_tracks_bad \
 		CHECK_MODIFY=$(DAC_ROOT)/tests/cases/reserved_tracks_bad.tcl \
 		> $(DAC_BUILD)/check_reserved_tracks_bad.log 2>&1; test $$? -ne 0
-	grep -q "FAIL  signal: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
+	grep -q "FAIL  signal: 2 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
 	grep -q "FAIL  supply: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
 	grep -q "FAIL  fill: 1 M7 shapes on reserved tracks" $(DAC_BUILD)/check_reserved_tracks_bad.log
 

@@ -60,6 +60,7 @@ proc via_boxes {via x y name kind} {
 
 # signal wires and their vias, decoded path by path
 set routed_nets 0
+set patched {}
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -103,11 +104,48 @@ foreach net [$block getNets] {
       via_boxes $via $x $y $name via
       set layer [$decoder getLayer]
     } elseif {$opcode == $::odb::dbWireDecoder_RECT && $layer == $m7} {
-      lassign [$decoder getRect] low_x low_y high_x high_y
-      lassign $point x y
-      record signal $name [expr {$x + $low_x}] [expr {$x + $high_x}]
+      lappend patched $net
     }
   }
+}
+
+# The decoder's patch rectangles cannot be read from Tcl, so when a net has
+# an M7 patch the nets are written as DEF and every M7 patch is read there.
+if {[llength $patched]} {
+  set def_file [file tempfile def_path reserved_tracks.def]
+  close $def_file
+  write_def $def_path
+  set def [open $def_path]
+  set in_nets 0
+  set name ""
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets} {
+      regexp {^\s*- (\S+)} $line -> name
+      if {![regexp {(?:ROUTED|NEW) M7 (.*)} $line -> segment]} {
+        continue
+      }
+      # a patch is relative to the last point, whose x may be given as *
+      set x ""
+      foreach {match patch values} [regexp -all -inline {(RECT )?\(([^)]*)\)} $segment] {
+        if {$patch eq ""} {
+          set point_x [lindex $values 0]
+          if {$point_x ne "*"} {
+            set x $point_x
+          }
+        } else {
+          lassign $values low_x low_y high_x high_y
+          record signal $name [expr {$x + $low_x}] [expr {$x + $high_x}]
+        }
+      }
+    }
+  }
+  close $def
+  file delete $def_path
+  puts "check_reserved_tracks: M7 patches of [llength [lsort -unique $patched]] nets read from DEF"
 }
 
 # supply wires and vias

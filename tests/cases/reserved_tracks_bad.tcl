@@ -1,5 +1,6 @@
-# A routed block with metal of three kinds on reserved M7 tracks, each of
-# which the check must report: a signal wire, a supply stripe and a fill shape.
+# A routed block with metal of each kind on reserved M7 tracks, which the
+# check must report: a signal wire, a router patch, a supply stripe and a
+# fill shape.
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
 set tracks [[$block findTrackGrid $m7] getGridX]
@@ -20,3 +21,15 @@ odb::dbSBox_create $swire $m7 [expr {$x - $half}] 60000 [expr {$x + $half}] 7000
 
 set x [lindex $tracks 90]
 odb::dbFill_create $block 0 0 $m7 [expr {$x - $half}] 80000 [expr {$x + $half}] 81000
+
+# a router patch reaching from a free track onto a reserved one
+set net [odb::dbNet_create $block reserved_track_patch]
+set wire [odb::dbWire_create $net]
+set x [lindex $tracks 31]
+set reach [expr {[lindex $tracks 33] - $x}]
+$encoder begin $wire
+$encoder newPath $m7 ROUTED
+$encoder addPoint $x 90000
+$encoder addPoint $x 95000
+$encoder addRect [expr {-$half}] [expr {-$half}] [expr {$reach + $half}] $half
+$encoder end
