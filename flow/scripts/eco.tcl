@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+
+# repair keeps to the approved cell list, which the stock stages set on load
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(DAC_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
