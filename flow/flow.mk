@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place cts global-route route final outline floorplan-check \
 	floorplan-check-bad layout-image route-image clock-report reserved-tracks-check \
-	reserved-tracks-check-bad clean-floorplan clean-place eco bump-sources
+	reserved-tracks-check-bad clean-floorplan clean-place eco bump-sources routed-picture
 
 # A fresh checkout gives every source a new date. While the synthesis inputs
 # hash as before, the kept results are made newer than their sources, so the
@@ -113,6 +113,10 @@ final: route
 route-image:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/route_image.tcl \
 		IMAGE_ODB=$(DAC_BUILD)/6_final.odb IMAGE_FILE=$(DAC_BUILD)/6_final.png
+
+# the committed picture of the routed design, made smaller
+routed-picture:
+	convert $(DAC_BUILD)/6_final.png -resize 640x -colors 256 $(DAC_ROOT)/runs/dac_routed.png
 
 # clock latency, skew and macro clock lead, from the extracted parasitics
 # of the final stage (after the hold stage, once it has run) or the placement

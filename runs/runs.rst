@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full design. Setup and hold slack are
 the flow's own figures at the stage reached (slow corner for setup, fast for
-hold, ideal clocks before the clock tree), not sign-off figures. Records of the
+hold, ideal clocks before the clock tree), except where marked as sign-off
+figures, which are the worst over both modes and all corners. Records of the
 runs that decided something follow the table.
 
 .. list-table::
@@ -42,7 +43,7 @@ runs that decided something follow the table.
      - 5,431
 
    * - R1
-     - ``HEAD`` of this record
+     - ``f75e586``
      - routed, GDS
      - +61.7 (extracted)
      - 0
@@ -52,6 +53,31 @@ runs that decided something follow the table.
      - 42,255 instances with taps
      - not read
 
+   * - R2
+     - ``fb0a080``
+     - routed, GDS
+     - +61.1 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 37,683 (sign-off)
+     - 5,995 (sign-off)
+   * - R2-H1
+     - ``0e9170d``
+     - hold stage, routed again, GDS
+     - +64.1 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 37,724 (sign-off)
+     - 5,999 (sign-off)
+
+Whole sign-off runs were made on R1 (S1, record below), on R2 and on R2-H1
+(both in the R2 record). R2-H1 has 40 hold cells off the approved list, and
+R2-H2 repeats its hold stage with the list.
+
 Records
 -------
 
@@ -60,3 +86,5 @@ Records
    p1_first_placement
    p2_miss_queue_depth
    r1_first_route
+   s1_whole_signoff
+   r2_clock_leaves_and_hold

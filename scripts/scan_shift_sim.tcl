@@ -10,6 +10,8 @@ if {[llength [$first_input getITerms]] == 0} {
     source $::env(SCAN_STITCH_TCL)
     detailed_placement
     check_placement
+} else {
+    puts "scan_stitch: chains already stitched by the flow"
 }
 write_db $::env(SCAN_OUT_DIR)/dac_scan.odb
 

@@ -10,51 +10,79 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-The design is **not signed off**. The Murphi models of the ordering rules are
-not finished. It has been routed at full size to GDS once
-(run R1), and only the timing and layout checks of sign-off have been run on
-it. A whole sign-off run, DRC, LVS and IR drop are still to come.
+The design is **not signed off**. The last whole sign-off run in both modes
+(run R2-H1, the routed design after its hold stage) ended `SIGNOFF OPEN`: 26
+checks passed, and gate-level simulation of the core-reset test fails on a
+known RTL defect (a one-cycle `rst_n` pulse during an AXI read, see the
+integration notes). The project's own cell-list check then found 40 hold
+cells of that run off the approved list. The hold stage was corrected, and its
+rerun (R2-H2) was not finished when this was written. The open items stand in
+[signoff/pending](signoff/pending) with their figures.
+
+## RTL freeze
+
+The RTL is frozen as of commit `6d3dcd4`. A later RTL change needs a reason
+from a report, a review finding or a failing test. The outline was set from
+the synthesized areas at 50% starting utilization and about 1.4 to 1.
+
+| Figure | Value |
+|---|---|
+| Synthesized standard-cell area | 4,389.6 um2 |
+| Macro area (19 macros) | 12,006.2 um2 |
+| Die | 213.084 x 154.440 um, 32,908.7 um2 |
+| Placed instances | 30,570 (P2) |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | met in every mode and corner (sign-off timing) | R1 |
-| Hold at SS and FF | met | -8.2 ps at SS, -2.9 ps at FF, 3 input-port registers (sign-off timing) | R1 |
-| Clock slew at TT | at most 60 ps | 73.5 ps on 22 clock pins (sign-off timing) | R1 |
-| Routing | no violation, M7 tracks reserved | 0 router violations, no metal on the 1,110 reserved tracks | R1 |
+| Core clock, setup at SS | 850 MHz | +64.1 ps, worst of both modes and every corner | R2-H1 |
+| Hold at SS, TT and FF | met | +7.0 ps worst (FF) | R2-H1 |
+| Clock slew at TT | at most 60 ps | 50.1 ps | R2-H1 |
+| Port skew of `clk` | at most 58.8 ps | 29.0 ps | R2-H1 |
+| Register skew and mean insertion of `clk` at SS (clock report) | reported | 104.5 ps, 400.2 ps | R2-H1 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R2-H1 |
+| Static IR drop at the bumps | at most 3% per rail | 1.94% VDD, 2.15% VSS | R2-H1 |
+| Power, workload at TT | reported | 81.3 mW (macros 73.1 mW) | R2-H1 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Placed instances | about 50,000 | 30,570 (planned size corrected) | P2 |
-| SRAM macros | 19 | 19 | P2 |
-| Cells on the approved list | all | all, final netlist | R1 |
-| SLVT share | at most 25% | 0.4% in the final netlist | R1 |
-| Utilization at the floorplan | 50% | 50.7% | P2 |
-| Static IR drop | at most 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS in both modes | not run | |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.9% | R2-H1 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% | R2-H1 |
+| Gate-level bench | every run passes | `test=core_reset` fails on both netlists | R2-H1 |
+| Placed instances | about 50,000 | 37,724 (planned size corrected) | R2-H1 |
+| SRAM macros | 19 | 19 | R2-H1 |
+| Cells on the approved list | all | 40 `HB4xp67_ASAP7_75t_R` from the hold stage are not | R2-H1 |
+| SLVT share | at most 25% | 0.4% | R2-H1 |
+| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R2 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 14 of 560 or 561 on `clk`, 2 of 297 on `ring_clk` | R2 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF OPEN` (gate-level core reset) | R2-H1 |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Sign-off figures and open
-items stand in [signoff/pending](signoff/pending).
+Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
+last whole run in [runs/signoff.csv](runs/signoff.csv).
 
 ## Build and test
 
 The project needs the machine's `signoff` command (the sign-off), and
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout and Tcl with tcllib.
+KLayout, Tcl with tcllib and, for the protocol models only, Rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: lock, design, bench and mutants, the flow through placement, the early sign-off run on the placed database, and the project's own checks |
+| `make ci` | The test command of CI: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, and the project's own checks |
 | `make bench` | The eleven bench runs on the RTL |
+| `make model` | The Murphi models (message protocol, pipeline), each within five minutes; `make model-variants` shows each rejected variant failing, `make model-watch` runs the bench with the fence assertion inside the block |
 | `make place NUM_CORES=8` | Synthesis, floorplan and placement into `build/dac/` |
-| `make signoff` | A whole sign-off run |
+| `make layout NUM_CORES=8` | The flow to GDS, then the hold stage on the routed design |
+| `make signoff NUM_CORES=8` | `make layout`, a whole sign-off run with `--record`, then the project's own checks of the routed design: floorplan and pin sides, utilization, reserved M7 tracks, clock report, cell list and SLVT share of the final netlist, scan shift through every chain and the four-state reset simulation |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files.
+committed files by `make signoff`. A stage is done again when the content of
+its inputs changes, not their dates.
 
 ## Documents
 
 - [Specification](doc/specification.rst): units, caches, pipeline, walker, fences, resets and clocks.
 - [Interface](doc/interface.rst): ports, verdict rules, tables in memory, ring packets and registers.
+- [Protocol models](doc/models.rst): the Murphi models, what they check and the rules they decided.
 - [Design review](doc/design_review.rst): review findings and what covers each.
 - [Integration notes](doc/integration.rst): what the SoC must provide.
