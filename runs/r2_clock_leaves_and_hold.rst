@@ -165,13 +165,43 @@ the final netlist failed.
 The hold stage loads the database itself, so the stock stages' dont-use list
 never reached its repair. The stage now sets it, and R2-H2 repeats the stage.
 
+Hold stage with the cell list (R2-H2)
+-------------------------------------
+
+The stage made the same changes with approved cells (2 leaf moves, 1 slew
+buffer, 40 hold buffers) and routed every net again in 54 minutes, from
+12,688 violations to 0. The whole run then ended ``SIGNOFF FAIL``.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+     fail slew/func/SS: 1 pins over; worst scan_out_driver_5/Y 0.3212 ns (at most 0.32)
+   PASS  slack        33 of 33 items passed
+   PASS  clocks       10 of 10 items passed
+   OPEN  gatesim      20 of 22 items passed
+   SIGNOFF FAIL dac (not signed off): 25 passed; failed: electrical; open: gatesim
+
+Setup is +60.8 ps at SS, hold +7.2 ps at FF (both modes, every corner), clock
+slew 50.2 ps at TT, IR drop 1.94% and 2.15%, and the own checks all pass: cell
+list (0 off the list, SLVT 0.4%), floorplan and pin sides, reserved M7 tracks,
+scan shift through all 16 chains and the reset simulation. The clock report
+gives 104.0 ps of register skew and 400.0 ps of mean insertion for ``clk`` at
+SS.
+
+The new route moved the scan-out net of chain 5, whose ``INVx2_ASAP7_75t_R``
+driver went from 317.8 ps to 321.2 ps against the 320 ps limit. The stage's
+slew repair runs on the parasitics from before its own route, so a pin this
+close to the limit can cross it afterwards. This miss is listed in the
+pending list. A stronger or faster driver on that net before the route would
+clear it, and was not tried in this run.
+
 Not clean
 ---------
 
 * Gate-level ``test=core_reset`` fails on a defect of the frozen RTL, listed
   in the pending list.
-* The 40 off-list hold cells of R2-H1.
-* A scan-out driver stands at 317.8 ps against the 320 ps slew limit at SS.
+* The 40 off-list hold cells of R2-H1, replaced in R2-H2.
+* The scan-out driver of chain 5 over the slew limit in R2-H2.
 * The clock inputs of the clock gates on the macro clock taps remain at up to
   83 ps at SS (placement estimate), which sign-off does not judge.
 * The reserved-track check stopped on R2-H1's M7 router patch at first. It now

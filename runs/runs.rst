@@ -73,10 +73,21 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 37,724 (sign-off)
      - 5,999 (sign-off)
+   * - R2-H2
+     - ``a3e2f8e``
+     - hold stage with the cell list, routed again, GDS
+     - +60.8 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 37,724 (sign-off)
+     - 5,998 (sign-off)
 
-Whole sign-off runs were made on R1 (S1, record below), on R2 and on R2-H1
-(both in the R2 record). R2-H1 has 40 hold cells off the approved list, and
-R2-H2 repeats its hold stage with the list.
+Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
+R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
+R2-H2 repeats its hold stage with the list. The figures of R2-H2 are in
+signoff.csv.
 
 Records
 -------

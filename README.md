@@ -11,13 +11,11 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 ![Routed design](runs/dac_routed.png)
 
 The design is **not signed off**. The last whole sign-off run in both modes
-(run R2-H1, the routed design after its hold stage) ended `SIGNOFF OPEN`: 26
-checks passed, and gate-level simulation of the core-reset test fails on a
-known RTL defect (a one-cycle `rst_n` pulse during an AXI read, see the
-integration notes). The project's own cell-list check then found 40 hold
-cells of that run off the approved list. The hold stage was corrected, and its
-rerun (R2-H2) was not finished when this was written. The open items stand in
-[signoff/pending](signoff/pending) with their figures.
+(run R2-H2, the routed design after its hold stage) ended `SIGNOFF FAIL`: 25
+checks passed, one scan-out driver is 1.2 ps over the slew limit at SS, and
+gate-level simulation of the core-reset test fails on a known RTL defect (a
+one-cycle `rst_n` pulse during an AXI read, see the integration notes). Both
+stand in [signoff/pending](signoff/pending) with their figures.
 
 ## RTL freeze
 
@@ -36,26 +34,27 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +64.1 ps, worst of both modes and every corner | R2-H1 |
-| Hold at SS, TT and FF | met | +7.0 ps worst (FF) | R2-H1 |
-| Clock slew at TT | at most 60 ps | 50.1 ps | R2-H1 |
-| Port skew of `clk` | at most 58.8 ps | 29.0 ps | R2-H1 |
-| Register skew and mean insertion of `clk` at SS (clock report) | reported | 104.5 ps, 400.2 ps | R2-H1 |
-| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R2-H1 |
-| Static IR drop at the bumps | at most 3% per rail | 1.94% VDD, 2.15% VSS | R2-H1 |
-| Power, workload at TT | reported | 81.3 mW (macros 73.1 mW) | R2-H1 |
+| Core clock, setup at SS | 850 MHz | +60.8 ps, worst of both modes and every corner | R2-H2 |
+| Hold at SS, TT and FF | met | +7.2 ps worst (FF) | R2-H2 |
+| Clock slew at TT | at most 60 ps | 50.2 ps | R2-H2 |
+| Port skew of `clk` | at most 58.8 ps | 27.8 ps | R2-H2 |
+| Register skew and mean insertion of `clk` at SS (clock report) | reported | 104.0 ps, 400.0 ps | R2-H2 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R2-H2 |
+| Static IR drop at the bumps | at most 3% per rail | 1.94% VDD, 2.15% VSS | R2-H2 |
+| Power, workload at TT | reported | 81.3 mW (macros 73.1 mW) | R2-H2 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Coverage, lines and branches | at least 90% | 99.4%, 98.9% | R2-H1 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% | R2-H1 |
-| Gate-level bench | every run passes | `test=core_reset` fails on both netlists | R2-H1 |
-| Placed instances | about 50,000 | 37,724 (planned size corrected) | R2-H1 |
-| SRAM macros | 19 | 19 | R2-H1 |
-| Cells on the approved list | all | 40 `HB4xp67_ASAP7_75t_R` from the hold stage are not | R2-H1 |
-| SLVT share | at most 25% | 0.4% | R2-H1 |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.9% | R2-H2 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% | R2-H2 |
+| Gate-level bench | every run passes | `test=core_reset` fails on both netlists | R2-H2 |
+| Placed instances | about 50,000 | 37,724 (planned size corrected) | R2-H2 |
+| SRAM macros | 19 | 19 | R2-H2 |
+| Cells on the approved list | all | all (40 off-list hold cells in R2-H1 were replaced) | R2-H2 |
+| SLVT share | at most 25% | 0.4% | R2-H2 |
 | Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R2 |
-| Scan chains | at most 1,000 flip-flops, one clock each | 14 of 560 or 561 on `clk`, 2 of 297 on `ring_clk` | R2 |
-| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF OPEN` (gate-level core reset) | R2-H1 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 14 of 560 or 561 on `clk`, 2 of 297 on `ring_clk`; shift through all 16 passes | R2-H2 |
+| Data slew | at most 320 ps | 321.2 ps on one scan-out driver at SS | R2-H2 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF FAIL` (scan-out slew; gate-level core reset open) | R2-H2 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
 last whole run in [runs/signoff.csv](runs/signoff.csv).
