@@ -1,8 +1,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 placed instances
-cells = 100000
+# ceiling at twice the planned size, corrected after the first synthesis to
+# about 30,000 synthesized cells with the miss queues at their full depth
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -76,3 +77,9 @@ min = 2000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 213.084 x 154.440 um, from 50% starting
+# utilization at about 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 32909
