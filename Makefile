@@ -9,9 +9,11 @@ include flow/test.mk
 
 .PHONY: ci test bench coverage early checks layout signoff final-checks
 
-# lock, design, bench, coverage, mutants and the bench goals
-test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/test
+# Lock, design, bench, coverage and mutants, and every goal. The die area is
+# measured on the placed design, which has the outline of the routed one.
+test: place
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,placement,goals -D odb=build/dac/3_place.odb \
+		-j $(NUM_CORES) --out build/signoff/test
 
 bench:
 	$(SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
@@ -31,7 +33,7 @@ checks: place
 	$(DAC_FLOW_MAKE) dac-check-netlist-case
 	$(MAKE) reset-sim reset-sim-bad
 
-ci: test place early checks
+ci: test early checks
 
 # the routed design with its hold repair
 layout:

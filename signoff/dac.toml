@@ -2,9 +2,12 @@ include = ["signoff/dac.limits.toml", "signoff/dac.bumps.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+odb = "build/dac/6_final.odb"
+
 [files]
 synth = "build/dac/1_synth.v"
-odb = "build/dac/6_final.odb"
+odb = "$odb"
 gds = "build/dac/6_final.gds"
 
 [[mode]]
