@@ -1,7 +1,7 @@
 FLOW_MK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 DAC_ROOT    := $(patsubst %/,%,$(dir $(FLOW_MK_DIR)))
 
-FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES  ?= 4
 DAC_BUILD  ?= $(DAC_ROOT)/build/dac
 DAC_WORK   := $(DAC_BUILD)/orfs

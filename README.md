@@ -67,12 +67,17 @@ KLayout, Tcl with tcllib and, for the protocol models only, Rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, and the project's own checks |
+| `make ci` | The test command of CI: the flow through placement, then lock, design, bench, coverage, mutants, placement and goals in one sign-off run on the placed database, the early sign-off run, and the project's own checks |
 | `make bench` | The eleven bench runs on the RTL |
 | `make model` | The Murphi models (message protocol, pipeline), each within five minutes; `make model-variants` shows each rejected variant failing, `make model-watch` runs the bench with the fence assertion inside the block |
 | `make place NUM_CORES=8` | Synthesis, floorplan and placement into `build/dac/` |
 | `make layout NUM_CORES=8` | The flow to GDS, then the hold stage on the routed design |
 | `make signoff NUM_CORES=8` | `make layout`, a whole sign-off run with `--record`, then the project's own checks of the routed design: floorplan and pin sides, utilization, reserved M7 tracks, clock report, cell list and SLVT share of the final netlist, scan shift through every chain and the four-state reset simulation |
+
+The goals of the specification are judged twice. `make test` (in CI) judges
+the bench's hit rate and hit latency and the die area of the placed design,
+whose outline is the routed design's. The whole run of `make signoff` judges
+all three again with the routed design.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make signoff`. A stage is done again when the content of
