@@ -4,10 +4,11 @@ SIGNOFF := signoff run signoff/dac.toml
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/views.mk
 include flow/test.mk
 -include model/model.mk
 
-.PHONY: ci test bench coverage early checks layout signoff final-checks
+.PHONY: ci test bench coverage early checks layout signoff final-checks views
 
 # lock, design, bench, coverage, mutants and the bench goals
 test:
@@ -39,10 +40,13 @@ layout:
 	$(MAKE) eco
 
 # The whole sign-off, then the project's own checks of the routed design. The
-# checks run whatever the verdict, and either failure fails the target.
+# checks run whatever the verdict, and either failure fails the target. The
+# hand-off views are built first, because the sign-off run compares them with
+# the committed ones.
 SIGNOFF_ARGS ?= --record
 signoff: layout
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/dac || status=1; \
 	$(MAKE) final-checks || status=1; \
 	exit $$status

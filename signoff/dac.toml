@@ -71,3 +71,12 @@ reason = "FIFO words, written in the source domain and read only once the synchr
 scheme = "static"
 from = ["ring_id"]
 reason = "tied at the SoC level and unchanged while the ring is out of reset"
+
+# hand-off views, written by make views and committed under views/
+[[rebuilt]]
+committed = "views/dac.lef"
+built = "build/views/dac.lef"
+
+[[rebuilt]]
+committed = "views/dac_*.lib"
+built = "build/views/dac_*.lib"

@@ -72,7 +72,8 @@ KLayout, Tcl with tcllib and, for the protocol models only, Rumur.
 | `make model` | The Murphi models (message protocol, pipeline), each within five minutes; `make model-variants` shows each rejected variant failing, `make model-watch` runs the bench with the fence assertion inside the block |
 | `make place NUM_CORES=8` | Synthesis, floorplan and placement into `build/dac/` |
 | `make layout NUM_CORES=8` | The flow to GDS, then the hold stage on the routed design |
-| `make signoff NUM_CORES=8` | `make layout`, a whole sign-off run with `--record`, then the project's own checks of the routed design: floorplan and pin sides, utilization, reserved M7 tracks, clock report, cell list and SLVT share of the final netlist, scan shift through every chain and the four-state reset simulation |
+| `make views NUM_CORES=8` | The hand-off views of the routed design in `build/views/` (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, constraints by mode), the LEF check and the check of the Liberty models against the routed block, each with its bad case; `make views-update` copies the LEF and Liberty to `views/` |
+| `make signoff NUM_CORES=8` | `make layout`, `make views`, a whole sign-off run with `--record`, then the project's own checks of the routed design: floorplan and pin sides, utilization, reserved M7 tracks, clock report, cell list and SLVT share of the final netlist, scan shift through every chain and the four-state reset simulation |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by `make signoff`. A stage is done again when the content of
