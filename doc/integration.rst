@@ -298,8 +298,8 @@ constraints are those of the ``func`` mode without ``set_driving_cell``,
 which the tool would count into every arc, and without ``set_load``. The tool
 sets the port loads aside only after the parasitics have been annotated with
 them, so the output arcs would count the load twice (up to 15 ps at 5 fF and
-29 ps at 10 fF on the database of run R2-H2). No port path passes an SRAM macro, so the models do not rest
-on the macros' typical-only views.
+28 ps at 10 fF on the database of run R2-H2). No port path passes an SRAM
+macro, so the models do not rest on the macros' typical-only views.
 
 ``make views`` times every check, AXI and ring port of each model in a
 wrapper that holds the block as its one cell, and the routed block itself
