@@ -379,10 +379,13 @@ enable driven by ``scan_en``. They gate the storage of the miss queue, the
 answer buffer, the fault-record queue and the crossing FIFOs entry by entry,
 and the S2 flip-flops of each macro by its read.
 
-Full scan uses the kit's scan flip-flops. Chains are stitched after synthesis,
-separately for each clock domain, none longer than 1,000 flip-flops. In the
-``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
-10 ns.
+Full scan uses the kit's scan flip-flops, which replace the plain ones after
+synthesis. Chains are stitched once the clock tree is built, separately for
+each clock domain, none longer than 1,000 flip-flops. Each chain starts and
+ends beside its own ports, and it takes the flip-flops of one clock leaf in a
+row where it can, because a shift path between leaves that share no nearby
+clock buffer is the kind that needs hold buffers. In the ``shift`` mode
+``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns.
 
 Floorplan
 ---------

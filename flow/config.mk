@@ -41,6 +41,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
 export PLACE_DENSITY     = 0.55
 export GPL_TIMING_DRIVEN = 1
 
+# Repair here and at global routing keeps slew and capacitance a fifth inside
+# the Liberty limits, because a net routed again can come out longer than its
+# estimate (R2-H2: a scan-out net at 321.2 ps after the hold stage's route).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # clock tree
 # The macro clock pins leave the tree for its synthesis and join an early leaf
 # afterwards. Repair waits for that and for the port budgets of the built tree.

@@ -1,3 +1,8 @@
+# scan chains by clock leaf, before the constraints that find their ports
+if {[info exists ::env(DAC_SCAN_STITCH_TCL)]} {
+  source $::env(DAC_SCAN_STITCH_TCL)
+}
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(DAC_SDC_FILE)

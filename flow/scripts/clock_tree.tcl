@@ -1,10 +1,5 @@
 set block [ord::get_db_block]
 
-# scan chains, once placement is final
-if {[info exists ::env(DAC_SCAN_STITCH_TCL)]} {
-  source $::env(DAC_SCAN_STITCH_TCL)
-}
-
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
 # and above, so M5 values are nearer.
 set_wire_rc -clock -layer M5
