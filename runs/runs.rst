@@ -83,11 +83,21 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 37,724 (sign-off)
      - 5,998 (sign-off)
+   * - C2
+     - ``d579f07``
+     - global route
+     - +22.2
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 41,534 with taps
+     - 6,061 with taps
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
 R2-H2 repeats its hold stage with the list. The figures of R2-H2 are in
-signoff.csv.
+signoff.csv. C2 reworks the scan chains and stops at global routing.
 
 Records
 -------
@@ -99,3 +109,4 @@ Records
    r1_first_route
    s1_whole_signoff
    r2_clock_leaves_and_hold
+   c2_scan_chains
