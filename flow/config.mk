@@ -45,6 +45,12 @@ export GPL_TIMING_DRIVEN = 1
 # The macro clock pins leave the tree for its synthesis and join an early leaf
 # afterwards. Repair waits for that and for the port budgets of the built tree.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# The tree builder puts the clock gates on a tree of their own, clustered by
+# four within 84 um, and their clock pins then arrived 150 ps apart at SS. A
+# diameter of 30 um keeps the gate leaves short. CTS_ARGS replaces the stock
+# arguments, so those are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 30 \
+  -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

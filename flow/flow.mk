@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DAC_FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place cts global-route route final outline floorplan-check \
-	floorplan-check-bad layout-image route-image clock-report reserved-tracks-check \
+	floorplan-check-bad layout-image route-image clock-report clock-report-bad reserved-tracks-check \
 	reserved-tracks-check-bad clean-floorplan clean-place eco bump-sources routed-picture
 
 # A fresh checkout gives every source a new date. While the synthesis inputs
@@ -69,7 +69,7 @@ define restart-if-changed
 	@mv $(DAC_SETTINGS)/$(1).sum.new $(DAC_SETTINGS)/$(1).sum
 endef
 
-DAC_CTS_SCRIPTS = clock_tree.tcl macro_clock.tcl clock_leaves.tcl clock_repair.tcl scan_stitch.tcl
+DAC_CTS_SCRIPTS = clock_tree.tcl clock_wire.tcl clock_gates.tcl macro_clock.tcl clock_leaves.tcl clock_repair.tcl scan_stitch.tcl
 DAC_FLOORPLAN_INPUTS = $(FLOW_MK_DIR)/outline.mk $(wildcard $(FLOW_MK_DIR)/synthesis.mk) \
 	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) route_image.tcl bump_sources.tcl eco.tcl), \
 		$(wildcard $(FLOW_MK_DIR)/scripts/*.tcl))
@@ -93,10 +93,11 @@ cts: place
 	cp $(DAC_RESULTS)/4_cts.odb $(DAC_RESULTS)/4_cts.sdc $(DAC_BUILD)/
 
 # Global routing alone, where timing and congestion are judged before the
-# long detailed routing.
+# long detailed routing. The kept results all carry fresh dates, so a tree
+# redone by changed scripts must restart routing through its inputs here.
 global-route: cts
 	$(call stage-settings,route,final)
-	$(call restart-if-changed,route,5_1_grt.odb,,clean_route)
+	$(call restart-if-changed,route,5_1_grt.odb,$(DAC_CTS_INPUTS),clean_route)
 	$(ORFS) grt
 
 route: global-route
@@ -118,19 +119,34 @@ route-image:
 routed-picture:
 	convert $(DAC_BUILD)/6_final.png -resize 640x -colors 256 $(DAC_ROOT)/runs/dac_routed.png
 
-# clock latency, skew and macro clock lead, from the extracted parasitics
-# of the final stage (after the hold stage, once it has run) or the placement
-# estimate of an earlier one
+# clock latency and skew by branch, clock slew, macro clock lead and hold
+# buffers, from the extracted parasitics of the final stage (after the hold
+# stage, once it has run) or the placement estimate of an earlier one. The
+# typical corner is loaded too, since the clock slew limit holds there.
 CLOCK_REPORT_STAGE ?= 6_final
+DAC_CLOCK_REPORT = $(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/clock_report.tcl \
+	CORNERS="slow typical fast" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 clock-report:
-	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/clock_report.tcl \
+	$(DAC_CLOCK_REPORT) \
 		CLOCK_REPORT_ODB=$(DAC_BUILD)/$(CLOCK_REPORT_STAGE).odb \
 		CLOCK_REPORT_SDC=$(DAC_BUILD)/$(CLOCK_REPORT_STAGE).sdc \
 		$(if $(filter 6_final,$(CLOCK_REPORT_STAGE)),CLOCK_REPORT_SPEF=$(firstword \
 			$(wildcard $(DAC_ECO_RESULTS)/6_final.spef) $(DAC_RESULTS)/6_final.spef)) \
 		RUN_LOG_NAME_STEM=clock_report_$(CLOCK_REPORT_STAGE) \
-		> $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt
-	grep -v "^read_\|^\[" $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt
+		> $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt; status=$$?; \
+		grep -v "^read_\|^\[\|^(" $(DAC_BUILD)/clock_report_$(CLOCK_REPORT_STAGE).txt; exit $$status
+
+# The same report must fail on the built tree with one leaf buffer weakened
+# and moved away from its sinks, so that a crash or a missing section fails
+# here too.
+clock-report-bad:
+	$(DAC_CLOCK_REPORT) CLOCK_REPORT_ODB=$(DAC_BUILD)/4_cts.odb CLOCK_REPORT_SDC=$(DAC_BUILD)/4_cts.sdc \
+		CLOCK_REPORT_MODIFY=$(DAC_ROOT)/tests/cases/clock_slew_bad.tcl RUN_LOG_NAME_STEM=clock_report_bad \
+		> $(DAC_BUILD)/clock_report_bad.txt 2>&1; test $$? -ne 0
+	grep "^clock_slew_bad: " $(DAC_BUILD)/clock_report_bad.txt
+	grep -F "over 60 ps at typical: $$(sed -n 's/^clock_slew_bad: .*, sink //p' $(DAC_BUILD)/clock_report_bad.txt)" \
+		$(DAC_BUILD)/clock_report_bad.txt
+	grep -E "^clock_report: FAIL [0-9]+ clock pins over 60.0 ps at typical" $(DAC_BUILD)/clock_report_bad.txt
 
 # no metal on the reserved M7 tracks of the routed design
 reserved-tracks-check:

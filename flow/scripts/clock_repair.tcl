@@ -3,11 +3,13 @@ set ::clock_tree_built 1
 source $::env(DAC_SDC_FILE)
 estimate_parasitics -placement
 
+# leaves first, since moving a leaf buffer shifts the branch below it
+source [file join [file dirname [info script]] clock_leaves.tcl]
+dac_center_clock_leaves 60.0 30.0
+source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 
 estimate_parasitics -placement
-source [file join [file dirname [info script]] clock_leaves.tcl]
-dac_center_clock_leaves 60.0
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,9 +5,7 @@ if {[info exists ::env(DAC_SCAN_STITCH_TCL)]} {
   source $::env(DAC_SCAN_STITCH_TCL)
 }
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# and above, so M5 values are nearer.
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock_wire.tcl]
 
 # macro clock pins
 # The tree builder would balance the macros with the registers. Their clock

@@ -11,31 +11,7 @@ set tolerance_ps 8.0
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set reach [expr {40 * $dbu}]
 
-# rising arrival at a pin in ps, midway between early and late, at one corner
-proc ::dac_clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ \S+ \^} [$path tag] -> path_corner] && $path_corner eq $corner} {
-        lappend times [expr {[$path arrival] * 1e12}]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-proc ::dac_named_arrival {name corner} {
-  return [::dac_clock_arrival [sta::find_pin $name] $corner]
-}
-
+# ::dac_clock_arrival and ::dac_named_arrival come from clock_gates.tcl
 proc ::dac_register_mean {clock corner} {
   set block [ord::get_db_block]
   set sum 0.0
