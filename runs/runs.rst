@@ -83,6 +83,16 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 37,724 (sign-off)
      - 5,998 (sign-off)
+   * - C1
+     - ``1ccc15b``
+     - global route (tree of R2-H2's placement)
+     - +72.9
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - 37,019 cells at the last legalization
+     - not read
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
@@ -99,3 +109,4 @@ Records
    r1_first_route
    s1_whole_signoff
    r2_clock_leaves_and_hold
+   c1_clock_tree
