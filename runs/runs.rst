@@ -83,6 +83,16 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 37,724 (sign-off)
      - 5,998 (sign-off)
+   * - C1
+     - ``1ccc15b``
+     - global route (tree of R2-H2's placement)
+     - +72.9
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - 37,019 cells at the last legalization
+     - not read
    * - C2
      - ``d579f07``
      - global route
@@ -109,4 +119,5 @@ Records
    r1_first_route
    s1_whole_signoff
    r2_clock_leaves_and_hold
+   c1_clock_tree
    c2_scan_chains
