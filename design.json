@@ -13,6 +13,7 @@
     "rtl/dac_miss_queue.v",
     "rtl/dac_pipe.v",
     "rtl/dac_range_match.v",
+    "rtl/dac_reset_sample.v",
     "rtl/dac_reset_sync.v",
     "rtl/dac_ring_node.v",
     "rtl/dac_sram_256x32.v",

@@ -184,3 +184,33 @@ Findings of the second review
        answered, and answers each with ``ERROR`` reason 1 when the core
        reset is seen.
      - ``test=core_reset``
+
+Cases found later
+-----------------
+
+The fix of S3 had a failing case of its own, found by the gate-level runs of
+``test=core_reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S3a
+     - With the port gates on the synchronized reset, ``axi_arvalid``
+       falls at the second edge that samples ``rst_n`` low, while the fabric,
+       which shares ``rst_n``, leaves reset at the first edge that samples it
+       high. A one-cycle pulse while a read is offered and ``axi_arready`` is
+       low leaves the read offered to a fabric out of reset, and the block
+       withdraws it an edge later, which AXI4 forbids.
+     - serious
+     - ``axi_arvalid`` is also gated by a flip-flop that samples ``rst_n``
+       beside the synchronizer, so it is low from the edge after the first
+       low sample until the walker's next read. The check and ring ports keep
+       the synchronized reset, because their partners need not share it.
+     - ``test=core_reset`` (a one-cycle pulse with a read offered and
+       ``axi_arready`` low); gate simulation of ``test=core_reset``

@@ -31,22 +31,21 @@ Clocks and resets
 Each clock must run while its reset is asserted, because every flip-flop has a
 synchronous reset and each reset port passes a two-flop synchronizer. A reset
 takes effect two or three cycles after the port changes, on assertion and
-release.
+release, and ``axi_arvalid`` falls one cycle earlier.
 
 The AXI port belongs to the core reset domain, and the fabric's end of the
-link must be reset with ``rst_n``. After ``rst_n`` rises, ``req_ready`` stays
-low for about 270 cycles while the caches are cleared, and software must write
-the level-0 entries again. Checks in flight at a core reset are dropped without
+link must be reset with ``rst_n``. AXI4 then requires ``rst_n`` to rise
+synchronously to ``clk``. After ``rst_n`` rises, ``req_ready`` stays low for
+about 270 cycles while the caches are cleared, and software must write the
+level-0 entries again. Checks in flight at a core reset are dropped without
 an answer, so the bridge must not wait for them.
 
-A known defect is open. ``axi_arvalid`` is gated by the synchronized core
-reset, so it falls only at the second edge that sees ``rst_n`` low. If
-``rst_n`` is low at a single edge while a read is pending, the fabric leaves
-reset with the read still offered, and the block then withdraws it, which
-breaks the AXI handshake rule. A reset held low for two edges or more is
-clean. Until the fix (gating ``axi_arvalid`` with the first synchronizer stage
-as well) is made, the SoC must hold ``rst_n`` low for at least two cycles of
-``clk``.
+The shortest core reset is one cycle of ``clk``. ``rst_n`` must be sampled low
+at one rising edge of ``clk`` at least, and every longer reset is handled in
+the same way. A pulse that no rising edge samples low is not seen by the
+block, while a fabric with an asynchronous reset may still act on it, so such
+a pulse must not occur. The read channel at each edge of a reset is given in
+the interface document (Resets).
 
 The ring root must take every packet that reaches it without waiting for
 anything else, or the ring can deadlock. ``ring_id`` is tied at the SoC level

@@ -599,22 +599,58 @@ other ``FAULT`` packet of this node between them.
 Resets
 ------
 
-Each clock must run while its reset is asserted. A reset port is sampled into
-the block by two flip-flops, so each reset takes effect inside the block two
-or three cycles after the port changes, on assertion and release alike. From
-then on no port accepts a transfer until the logic behind it is out of reset:
-``req_ready``, ``rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low while
-the core is in reset, and ``ring_in_ready`` and ``ring_out_valid`` while the
-ring is.
+Each clock must run while its reset is asserted. Below, the rising edges of a
+clock at which its reset port is sampled low are numbered 0 to n - 1, with n
+at least 1, so edge n is the first edge at which the port is sampled high
+again. Each reset port passes two flip-flops, so the logic behind the ports
+is in reset at edges 2 to n + 1, two or three cycles after the port changes.
+No port accepts a transfer while the logic behind it is in reset:
+``req_ready``, ``rsp_valid`` and ``axi_rready`` are low at edges 2 to n + 1
+of ``clk``, ``axi_arvalid`` at edges 1 to n + 1, and ``ring_in_ready`` and
+``ring_out_valid`` at edges 2 to n + 1 of ``ring_clk``.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Checks in flight are dropped without an answer, and the bridge must not wait
-for them. Registers return to their reset values, level-0 entries become
-invalid and fault records not yet sent are lost. After ``rst_n`` rises the
-block clears all its caches before ``req_ready`` rises, about 270 cycles of
-``clk``.
+Checks accepted at edge 1 or earlier that have not been answered are dropped
+without an answer, and an answer that the bridge has not taken by edge 1 is
+withdrawn at edge 2. The bridge must not wait for them. Registers return to
+their reset values, level-0 entries become invalid and fault records not yet
+sent are lost. After edge n + 1 the block clears all its caches before
+``req_ready`` rises, about 270 cycles of ``clk``.
+
+The fabric's end of the AXI link is reset by the same ``rst_n``, so it is in
+reset at edges 0 to n - 1 and out of reset from edge n. For every n the read
+channel keeps the reset rules of AXI4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Read channel
+   * - 0
+     - ``axi_arvalid`` is as it was before the reset. The fabric is in reset
+       at this edge and takes no read.
+   * - 1 to n - 1
+     - ``axi_arvalid`` is low while the fabric is in reset.
+   * - n
+     - ``axi_arvalid`` is low at the fabric's first edge out of reset.
+   * - n + 1 and later
+     - ``axi_arvalid`` stays low until the walker, out of reset from edge
+       n + 2, issues its next read, which needs a check accepted after the
+       cache clear.
+
+A read that was offered and not taken before edge 0 ends with the fabric's
+reset and is not offered again. A read offered at an edge at which ``rst_n``
+is high is held with its address unchanged until it is taken, unless a later
+edge samples ``rst_n`` low. Reads that the fabric took before edge 0 are lost
+with its reset, and their data is not awaited. ``axi_rready`` may still be
+high at edges 0 and 1, while the fabric is in reset or has no read left to
+answer, and AXI4 sets no rule for it there. AXI4 also asks for
+``axi_arvalid`` to be low during reset. It can be high only at edge 0, the
+edge that first samples the reset, as with any master whose reset is
+synchronous.
 
 The ring node keeps forwarding packets meanwhile. It answers every request
 addressed to it with ``ERROR`` reason 1 until the core is out of reset, and
@@ -635,5 +671,7 @@ Test mode
 
 ``scan_en`` and ``test_mode`` must be low in functional use. With
 ``test_mode`` high the reset ports act on the logic directly, without the
-synchronizers. With ``scan_en`` high every flip-flop shifts from its chain's
-``scan_in`` towards ``scan_out``.
+synchronizers, so the logic is in reset at edges 0 to n - 1 and
+``axi_arvalid`` is low at every edge at which ``rst_n`` is low. With
+``scan_en`` high every flip-flop shifts from its chain's ``scan_in`` towards
+``scan_out``.

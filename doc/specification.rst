@@ -49,7 +49,8 @@ Units
 
 SRAMs, clock gates and synchronizers stand behind the wrappers
 ``dac_sram_256x64``, ``dac_sram_256x32``, ``dac_sram_32x46``,
-``dac_clock_gate``, ``dac_sync``, ``dac_reset_sync`` and ``dac_cdc_fifo``.
+``dac_clock_gate``, ``dac_sync``, ``dac_reset_sync``, ``dac_reset_sample``
+and ``dac_cdc_fifo``.
 The miss queue depth ``MISS_QUEUE_DEPTH`` (8 to 20, default 16) is the only
 sizing parameter.
 
@@ -361,6 +362,21 @@ Every other flip-flop has a synchronous reset, because the kit's scan
 flip-flops have no asynchronous one. The synchronized reset also gates every
 ready and valid output after its flip-flop. While ``test_mode`` is high the
 synchronizer is bypassed and the reset port acts directly.
+
+``axi_arvalid`` is also gated by a flip-flop that samples ``rst_n`` beside
+the core synchronizer (``dac_reset_sample``), one edge ahead of the
+synchronized reset, because the fabric shares ``rst_n`` and leaves reset at
+the first edge that samples it high. Without this gate a one-cycle pulse
+would leave a pending read offered to a fabric out of reset and withdraw it
+an edge later. The flip-flop is kept out of the two-flop chain, and
+synthesis is told not to merge it into the first stage. It may go metastable
+only when ``rst_n`` changes near an edge. When ``rst_n`` falls, it reaches no
+other flip-flop, only ``axi_arvalid``, which the fabric samples at the next
+edge while ``rst_n`` holds it in reset. When ``rst_n`` rises, the
+synchronized reset still holds the gate low. The check and ring ports keep
+the synchronized reset alone, because their partners need not share the
+reset, and the interface document (Resets) states which of their transfers a
+reset drops.
 
 Each domain raises a flag while it is in reset. The other domain echoes the
 flag back through a two-flop synchronizer, and the flag falls only after the

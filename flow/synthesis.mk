@@ -47,7 +47,10 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_$(firstword $(DAC_SYNTH_VT))
 export SYNTH_SCRIPT = $(DAC_FLOW_DIR)/scripts/synth_cells.tcl
 export SYNTH_CANONICALIZE_TCL = $(DAC_FLOW_DIR)/scripts/synth_keep.tcl
-export DAC_KEEP_REGISTERS ?= dac_pipe/fill_*
+# The early reset sample has the same input as the first stage of the core
+# reset synchronizer, and the two would be merged into one flip-flop that
+# feeds both the second stage and the axi_arvalid gate.
+export DAC_KEEP_REGISTERS ?= dac_pipe/fill_* dac_reset_sample/sample dac_reset_sync/sync_meta
 
 # list checks, outside the stock flow
 .PHONY: dac-cells dac-check-netlist dac-check-netlist-case

@@ -73,6 +73,7 @@ module dac #(
 );
 
   wire         core_rst_n;
+  wire         core_rst_n_early;
   wire         ring_reset_n;
 
   wire         cfg_enable;
@@ -168,6 +169,13 @@ module dac #(
     .reset_n_in  (rst_n),
     .test_mode   (test_mode),
     .reset_n_out (core_rst_n)
+  );
+
+  dac_reset_sample u_core_reset_sample (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (core_rst_n_early)
   );
 
   dac_reset_sync u_ring_reset_sync (
@@ -292,6 +300,7 @@ module dac #(
   dac_walker u_walker (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_n_early    (core_rst_n_early),
     .dt_base        (dt_base),
     .dt_base_write  (dt_base_write),
     .l0_write_valid (l0_write_valid),

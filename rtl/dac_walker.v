@@ -1,6 +1,7 @@
 module dac_walker (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         rst_n_early,
 
   input  wire [45:12] dt_base,
   input  wire         dt_base_write,
@@ -849,7 +850,12 @@ module dac_walker (
   assign fill_we = bus_we;
   assign fill_data = bus_data;
 
-  assign axi_arvalid = ar_valid & rst_n;
+  // the fabric shares rst_n and leaves reset at the first edge that samples it
+  // high, so the early reset sample also closes the read address, an edge
+  // before the walker's own reset, and a one-cycle pulse never withdraws an
+  // offered read. that sample's metastability can reach only this port, which
+  // the fabric samples at the next edge while rst_n holds it in reset.
+  assign axi_arvalid = ar_valid & rst_n & rst_n_early;
   assign axi_araddr = ar_address;
   assign axi_arid = 4'd0;
   assign axi_arlen = {7'd0, ar_line};

@@ -51,6 +51,13 @@ modes = ["func"]
 reason = "core reset port into its two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core_reset_sample.sample"]
+modes = ["func"]
+reason = "one flip-flop beside the core reset synchronizer samples the port for the axi_arvalid gate alone, an edge ahead of the synchronized reset, so that a one-cycle reset never withdraws a read from the fabric, which shares rst_n; its metastability reaches no other flip-flop, and the fabric samples axi_arvalid at the next edge while rst_n holds it in reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.sync_meta"]

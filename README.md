@@ -13,9 +13,11 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 The design is **not signed off**. The last whole sign-off run in both modes
 (run R2-H2, the routed design after its hold stage) ended `SIGNOFF FAIL`: 25
 checks passed, one scan-out driver is 1.2 ps over the slew limit at SS, and
-gate-level simulation of the core-reset test fails on a known RTL defect (a
-one-cycle `rst_n` pulse during an AXI read, see the integration notes). Both
-stand in [signoff/pending](signoff/pending) with their figures.
+gate-level simulation of the core-reset test fails on an RTL defect (a
+one-cycle `rst_n` pulse during an AXI read). The defect is fixed in the RTL
+since that run (review case S3a), and the synthesized netlist now passes the
+gate-level bench, but the routed design has not been rebuilt. Both stand in
+[signoff/pending](signoff/pending) with their figures.
 
 ## RTL freeze
 
