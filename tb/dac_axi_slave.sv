@@ -36,6 +36,8 @@ module dac_axi_slave (
   bit [45:0] held_address = '0;
   bit [7:0] held_length = '0;
   bit [2:0] held_size = '0;
+  bit armed = 1'b0;
+  int reset_edges = 0;
   dac_ref_model::dac_tables now;
 
   initial begin
@@ -110,9 +112,17 @@ module dac_axi_slave (
     wait_cycles = $urandom_range(dac_tb_env::axi_latency_max, dac_tb_env::axi_latency_min);
   endfunction
 
+  // The fabric shares rst_n and leaves reset at the first edge that sees it
+  // high. AXI wants arvalid low all through the reset. Only the first edge is
+  // excused, because the block's outputs are flip-flops that can see the
+  // reset one edge later at the earliest, and the power-up reset is not
+  // judged, because the block starts from unknown values.
   always @(posedge clk) begin
     if (!rst_n) begin
-      // the fabric end is reset with the core
+      if (armed && arvalid && reset_edges > 0)
+        dac_tb_env::fail($sformatf("AXI read %012x offered at edge %0d of the fabric's reset", araddr,
+                                   reset_edges + 1));
+      reset_edges++;
       beats.delete();
       busy = 1'b0;
       held = 1'b0;
@@ -120,9 +130,15 @@ module dac_axi_slave (
       rvalid <= 1'b0;
       rlast <= 1'b0;
     end else begin
+      if (reset_edges > 0 && arvalid)
+        dac_tb_env::fail($sformatf("AXI read %012x offered at the first edge after a %0d-edge reset of the fabric",
+                                   araddr, reset_edges));
+      armed = 1'b1;
+      reset_edges = 0;
+
       // address channel
       if (held && !(arvalid && araddr == held_address && arlen == held_length && arsize == held_size))
-        dac_tb_env::fail("AXI read address withdrawn or changed before it was taken");
+        dac_tb_env::fail($sformatf("AXI read %012x withdrawn or changed before it was taken", held_address));
       held = arvalid && !arready;
       held_address = araddr;
       held_length = arlen;

@@ -2059,6 +2059,92 @@ module dac_tb;
     settle_faults();
   endtask
 
+  // A walk read waits at the AXI port, refused by arready, when rst_n falls
+  // for exactly the given number of edges. The fabric is ready from its first
+  // cycle out of reset, and checks wait at both ports for the first cycle of
+  // req_ready.
+  task automatic reset_under_read(int edges);
+    bit [15:0] walked = device_rid[4];
+    bit [15:0] later = device_rid[1];
+    bit [45:0] refused;
+    int arready_percent = dac_tb_env::axi_arready_percent;
+    longint accepted_before [2];
+    longint start;
+    int id;
+
+    // a walk read held by the fabric
+    wait_answers();
+    wait_ring_idle();
+    id = post_invalidate(INVALIDATE_DEVICE, {16'h0, walked}, 0);
+    ring_wait(id);
+    dac_tb_env::axi_arready_percent = 0;
+    wait_cycles(2);
+    dac_tb_env::push_request(0, request_at(walked, {30'h0010, 16'h0000}, 13'd8, 1'b0));
+    start = cycle;
+    while (!(axi_arvalid && !axi_arready) && cycle - start < 2000)
+      @(posedge clk);
+    wait_cycles(3);
+    if (!axi_arvalid || axi_arready) begin
+      dac_tb_env::fail($sformatf("%0d-edge reset: no walk read waits at the AXI port", edges));
+      dac_tb_env::axi_arready_percent = arready_percent;
+      return;
+    end
+    refused = axi_araddr;
+
+    // rst_n low at exactly that many edges
+    @(posedge clk);
+    #(0.3);
+    rst_n = 1'b0;
+    dac_tb_env::axi_arready_percent = 100;
+    repeat (edges) @(posedge clk);
+    #(0.3);
+    rst_n = 1'b1;
+    wait_cycles(4);
+
+    // checks offered long before req_ready rises
+    dac_tb_env::axi_log_address.delete();
+    dac_tb_env::axi_log_length.delete();
+    dac_tb_env::axi_logging = 1'b1;
+    accepted_before = dac_tb_env::accepted;
+    dac_tb_env::push_request(0, request_at(later, {30'h0040, 16'h0000}, 13'd8, 1'b0));
+    dac_tb_env::push_request(1, request_at(later, {30'h0040, 16'h1000}, 13'd8, 1'b1));
+    set_enable(1'b1);
+    start = cycle;
+    while ((dac_tb_env::accepted[0] == accepted_before[0] || dac_tb_env::accepted[1] == accepted_before[1])
+           && cycle - start < 5000)
+      @(posedge clk);
+    $display("%0d-edge reset under an AXI read: released at cycle %0d, ports ready at cycles %0d and %0d with checks offered %0d%0d",
+             edges, release_cycle, port_ready_cycle[0], port_ready_cycle[1], port_ready_offered[0],
+             port_ready_offered[1]);
+    if (!port_ready_offered[0] || !port_ready_offered[1])
+      dac_tb_env::fail($sformatf("%0d-edge reset under an AXI read: no check was offered in the first cycle of req_ready",
+                                 edges));
+
+    // A check after the enable write makes sure that a walk reads again. The
+    // read refused before the reset belongs to a dropped check.
+    wait_answers();
+    dac_tb_env::push_request(1, request_at(later, {30'h0040, 16'h2000}, 13'd8, 1'b0));
+    wait_answers();
+    wait_cycles(20);
+    dac_tb_env::axi_logging = 1'b0;
+    if (dac_tb_env::axi_log_address.size() == 0)
+      dac_tb_env::fail($sformatf("%0d-edge reset under an AXI read: no AXI read after the reset", edges));
+    foreach (dac_tb_env::axi_log_address[i])
+      if (dac_tb_env::axi_log_address[i] == refused)
+        dac_tb_env::fail($sformatf("%0d-edge reset under an AXI read: the read of %012x refused before the reset was taken after it",
+                                   edges, refused));
+
+    // tables back for the next case
+    dac_tb_env::axi_arready_percent = arready_percent;
+    set_dt_base(world_dt_base, 1'b1);
+    for (int i = 0; i < 5; i++)
+      set_level0(i, level0_standard[i], 1'b0);
+    set_level0(31, level0_standard[31], 1'b1);
+    wait_answers();
+    wait_ring_idle();
+    settle_faults();
+  endtask
+
   // core reset alone
   task automatic test_core_reset();
     dac_ref_model::dac_tables now;
@@ -2180,6 +2266,8 @@ module dac_tb;
     end
     short_core_reset(0.3);
     short_core_reset(0.9);
+    for (int edges = 1; edges <= 3; edges++)
+      reset_under_read(edges);
     push_random(0, 300, 2);
     push_random(1, 300, 2);
     drain();
