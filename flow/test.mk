@@ -10,7 +10,7 @@ SCAN_DB ?= $(DAC_TEST_ROOT)/build/dac/3_place.odb
 SCAN_CHAINS ?= $(SCAN_DIR)/scan_chains.txt
 SCAN_BROKEN_CHAIN = 5
 
-.PHONY: scan-stitch scan-sim scan-sim-bad reset-sim reset-sim-bad
+.PHONY: scan-stitch scan-sim scan-sim-bad reset-sim reset-sim-bad core-reset-seeds
 
 scan-stitch: $(SCAN_DIR)/dac_scan.v
 
@@ -53,3 +53,9 @@ reset-sim-bad:
 	grep -q "RESET SIM FAIL: [0-9]* unknown control outputs" $(RESET_DIR)/reset_bad.log
 	grep -Eq "core controls [01]{4}x[01]" $(RESET_DIR)/reset_bad.log
 	@echo "reset-sim-bad: flop without reset caught"
+
+# test=core_reset over twelve seeds, recorded in runs/
+SEEDS_THREADS ?= 3
+core-reset-seeds:
+	cd $(DAC_TEST_ROOT) && python3 scripts/bench_seeds.py --design design.json --test core_reset --seeds 12 \
+		--threads $(SEEDS_THREADS) --work build/seeds/core_reset --output runs/core_reset_seeds.txt
