@@ -169,23 +169,33 @@ Results
      - Result
    * - Message model
      - 30,100,498
-     - 154 s
+     - 225 s
      - no error
    * - Pipeline, ``INVALIDATES``
-     - 29,134,206
-     - 103 s
+     - 38,608,284
+     - 158 s
      - no error
    * - Pipeline, ``FENCES``
      - 1,328,972
-     - 20 s
+     - 24 s
      - no error
 
-The times are for four threads and exclude about 40 s of C compilation.
+The figures come from the command below, which runs each verifier on three
+threads instead of four, on a machine shared with other jobs. The times
+exclude about 30 s of C compilation. ``make model-variants`` with the same
+setting shows each variant below failing with its expected error.
+
+::
+
+   make model model_rumur="rumur --threads 3 --colour off"
 
 The design has margin in three places. The pipeline model also passes with
 no hold extension after a fill, with the invalidate done in the cycle after
 its clear beat, and with ``quiet`` taken without the ``req_ready`` term,
-because the grant reaches the first macro write three edges later. A fence
+because the grant reaches the first macro write three edges later. These are
+``INVALIDATES`` runs of copies of the model with ``HOLD_AFTER`` at 0,
+``INV_WAIT`` at 0, or that term removed, which explore 40,500,186,
+40,708,416 and 47,265,774 states in at most 204 s on three threads. A fence
 wait of two edges after the flip passes, and a wait of one fails. The RTL
 has more margin here than the model, because it loads each ``epoch_empty``
 flag from the counter's next value, so the flag does not lag the counter, and
@@ -258,9 +268,11 @@ sufficient. Where a rule is marked as necessary, the model fails without it.
    Necessary: without the indication a stale walk fills.
 3. When an invalidate and a fill request both wait for the fill bus, either
    may go first. The message model lets either go first. The pipeline model
-   lets the invalidate go first, while the RTL serves the two in the order in
-   which they arrive and the fill first on a tie, so the RTL's order is
-   checked by the message model and the testbench only.
+   follows the RTL's fence unit, which serves the two in the order in which
+   they arrive and the fill first when they arrive in the same cycle. An
+   invalidate that finds the walker requesting or filling waits until the
+   grant has ended, and a fill request that finds an invalidate holding the
+   pipes waits until the invalidate is written.
 4. A fresh walk offers its answer when it sees the grant, and its fill goes
    on meanwhile. The walker takes the next miss only when the answer has been
    taken and the last beat driven.

@@ -327,7 +327,9 @@ entries at the same time.
 
 The fence unit also grants the fill bus to the walker, and holds the pipes
 for it. The grant waits while an invalidate is being written, and invalidates
-wait while the grant is held.
+wait while the grant is held. A fill request and an invalidate that both wait
+for the bus are served in the order in which they arrive, and the fill first
+when they arrive in the same cycle.
 
 Ring node
 ---------

@@ -163,7 +163,7 @@ type
     kind: command_kind_t;
   end;
 
-  fence_state_t: enum { F_IDLE, F_INV_HOLD, F_INV_WRITE, F_FENCE_WAIT };
+  fence_state_t: enum { F_IDLE, F_INV_WAIT, F_INV_HOLD, F_INV_WRITE, F_FENCE_WAIT };
 
   fence_t: record
     state: fence_state_t;
@@ -1024,10 +1024,10 @@ ruleset inputs: input_t do
           undefine command.kind;
           switch fence.kind
           case INV_DEVICE:
-            fence.state := F_INV_HOLD;
+            fence.state := F_INV_WAIT;
             fence.snapshot := memory_device;
           case INV_GRANULE:
-            fence.state := F_INV_HOLD;
+            fence.state := F_INV_WAIT;
             fence.snapshot := memory_granule;
           case FENCE:
             fence.state := F_FENCE_WAIT;
@@ -1036,7 +1036,12 @@ ruleset inputs: input_t do
           end;
         end;
 
-      -- invalidates go ahead of a waiting fill request
+      -- fill requests and invalidates in order of arrival, the fill first on a tie
+      case F_INV_WAIT:
+        if !was.grant & old_walker.state != W_REQUEST & old_walker.state != W_FILL then
+          fence.state := F_INV_HOLD;
+        end;
+
       case F_INV_HOLD:
         if all_quiet & !was.grant then
           fence.invalidate := true;
