@@ -121,3 +121,4 @@ Records
    r2_clock_leaves_and_hold
    c1_clock_tree
    c2_scan_chains
+   b1_core_reset
