@@ -2145,6 +2145,99 @@ module dac_tb;
     settle_faults();
   endtask
 
+  function automatic int lost_level0_records();
+    int count = 0;
+    for (int port = 0; port < 2; port++)
+      foreach (dac_tb_env::ledger[port].record_key[r])
+        if (dac_tb_env::ledger[port].record_key[r].rid == WIDE_RID
+            && dac_tb_env::ledger[port].record_key[r].code == dac_ref_model::FAULT_NO_GRANULE
+            && dac_tb_env::ledger[port].record_key[r].page[33:29] < 5'd4)
+          count++;
+    return count;
+  endfunction
+
+  // Level-0 entries 0 to 3 are valid before a core reset, and none of them
+  // is written after it. Every check that selects them must be denied
+  // NO_GRANULE with a fault record of its own, while entry 4, written after
+  // the reset, allows.
+  task automatic level0_lost_at_reset();
+    dac_tb_env::check_request_t probes [$];
+    longint allowed_before;
+    longint denied_before;
+    int records_before;
+    bit [45:0] address;
+
+    // entries 0 to 3 valid and allowing
+    wait_answers();
+    wait_ring_idle();
+    settle_faults();
+    for (int i = 0; i < 4; i++)
+      set_level0(i, dac_ref_model::level0_block(i % 2 ? 4'hF : WIDE_WORLD), i == 3);
+    for (int block = 0; block < 4; block++)
+      for (int port = 0; port < 2; port++) begin
+        address = {5'(block), 25'(block * 2 + port) * 25'h34567, 4'(port), 12'h100};
+        probes.push_back(request_at(WIDE_RID, address, 13'd64, 1'(port)));
+      end
+    allowed_before = dac_tb_env::verdict_count[dac_ref_model::FAULT_NONE];
+    foreach (probes[i])
+      dac_tb_env::push_request(i % 2, probes[i]);
+    wait_answers();
+    if (dac_tb_env::verdict_count[dac_ref_model::FAULT_NONE] - allowed_before != 8)
+      dac_tb_env::fail($sformatf("level-0 entries 0 to 3 before the reset: %0d of 8 checks allowed",
+                                 dac_tb_env::verdict_count[dac_ref_model::FAULT_NONE] - allowed_before));
+    wait_ring_idle();
+    settle_faults();
+
+    // a quiet core reset of five cycles
+    @(posedge clk);
+    #(0.3);
+    rst_n = 1'b0;
+    wait_cycles(5);
+    #(0.3);
+    rst_n = 1'b1;
+
+    // enable, table base and entry 4 only
+    set_enable(1'b1);
+    set_dt_base(world_dt_base, 1'b0);
+    set_level0(4, dac_ref_model::level0_block(WIDE_WORLD), 1'b0);
+    wait_ring_idle();
+    settle_faults();
+
+    // both ports, both directions, a page of its own for each check
+    records_before = lost_level0_records();
+    denied_before = dac_tb_env::verdict_count[dac_ref_model::FAULT_NO_GRANULE];
+    allowed_before = dac_tb_env::verdict_count[dac_ref_model::FAULT_NONE];
+    probes.delete();
+    for (int block = 0; block < 5; block++)
+      for (int port = 0; port < 2; port++)
+        for (int write = 0; write < 2; write++) begin
+          address = {5'(block), 25'(block * 4 + port * 2 + write) * 25'h12345, 4'(write), 12'h7C0};
+          probes.push_back(request_at(WIDE_RID, address, 13'd64, 1'(write)));
+        end
+    foreach (probes[i])
+      dac_tb_env::push_request((i / 2) % 2, probes[i]);
+    wait_answers();
+    wait_ring_idle();
+    settle_faults();
+    $display("level-0 entries 0 to 3 after a core reset: %0d NO_GRANULE answers with %0d fault records, %0d allowed in entry 4",
+             dac_tb_env::verdict_count[dac_ref_model::FAULT_NO_GRANULE] - denied_before,
+             lost_level0_records() - records_before,
+             dac_tb_env::verdict_count[dac_ref_model::FAULT_NONE] - allowed_before);
+    if (dac_tb_env::verdict_count[dac_ref_model::FAULT_NO_GRANULE] - denied_before != 16)
+      dac_tb_env::fail("level-0 entries 0 to 3 after a core reset: not every check was denied NO_GRANULE");
+    if (lost_level0_records() - records_before != 16)
+      dac_tb_env::fail("level-0 entries 0 to 3 after a core reset: not every NO_GRANULE denial has its own fault record");
+    if (dac_tb_env::verdict_count[dac_ref_model::FAULT_NONE] - allowed_before != 4)
+      dac_tb_env::fail($sformatf("after the core reset %0d checks were allowed, expected the 4 of entry 4",
+                                 dac_tb_env::verdict_count[dac_ref_model::FAULT_NONE] - allowed_before));
+
+    // tables back for the next case
+    for (int i = 0; i < 5; i++)
+      set_level0(i, level0_standard[i], 1'b0);
+    set_level0(31, level0_standard[31], 1'b1);
+    wait_ring_idle();
+  endtask
+
   // core reset alone
   task automatic test_core_reset();
     dac_ref_model::dac_tables now;
@@ -2264,6 +2357,7 @@ module dac_tb;
       id = post_invalidate(INVALIDATE_DEVICE, {16'h0, device_rid[0]}, change);
       ring_wait(id);
     end
+    level0_lost_at_reset();
     short_core_reset(0.3);
     short_core_reset(0.9);
     for (int edges = 1; edges <= 3; edges++)

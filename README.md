@@ -47,7 +47,7 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
 | Coverage, lines and branches | at least 90% | 99.4%, 98.9% | R2-H2 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% | R2-H2 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R2-H2 |
 | Gate-level bench | every run passes | `test=core_reset` fails on both netlists | R2-H2 |
 | Placed instances | about 50,000 | 37,724 (planned size corrected) | R2-H2 |
 | SRAM macros | 19 | 19 | R2-H2 |
