@@ -187,15 +187,20 @@ clean-place:
 
 # Hold repair on the routed design, as a variant of the final stage whose
 # report and GDS the stock flow then writes. It replaces the final results,
-# and is redone only when its inputs hash differently.
+# and is redone only when its inputs hash differently. ECO_ROUTE_HALO (um)
+# widens the routed nets around the edited cells when a route fails, and a
+# kept wire may change only within ECO_ROUTE_REACH (um) of a violation that
+# the router repaired.
 ECO_HOLD_MARGIN ?= 8
 ECO_CLOCK_SLEW ?= 60
+ECO_ROUTE_HALO ?= 1
+ECO_ROUTE_REACH ?= 5
 DAC_ECO_RESULTS = $(DAC_WORK)/results/asap7/dac/eco
 DAC_ECO_INPUTS = $(DAC_RESULTS)/6_final.odb $(DAC_RESULTS)/6_final.spef \
-	$(FLOW_MK_DIR)/scripts/eco.tcl $(FLOW_MK_DIR)/sdc/dac.sdc
+	$(FLOW_MK_DIR)/scripts/eco.tcl $(FLOW_MK_DIR)/scripts/clock_leaves.tcl $(FLOW_MK_DIR)/sdc/dac.sdc
 eco:
 	@mkdir -p $(DAC_ECO_RESULTS)
-	@{ cat $(DAC_ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW); } | md5sum > $(DAC_ECO_RESULTS)/inputs.sum.new
+	@{ cat $(DAC_ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_HALO) $(ECO_ROUTE_REACH); } | md5sum > $(DAC_ECO_RESULTS)/inputs.sum.new
 	if [ -f $(DAC_ECO_RESULTS)/6_final.gds ] && \
 		cmp -s $(DAC_ECO_RESULTS)/inputs.sum.new $(DAC_ECO_RESULTS)/inputs.sum; then \
 		echo "eco: inputs unchanged"; \
@@ -203,7 +208,8 @@ eco:
 		rm -f $(DAC_ECO_RESULTS)/inputs.sum $(DAC_ECO_RESULTS)/6_* && \
 		$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 			ECO_ODB=$(DAC_RESULTS)/6_final.odb ECO_SPEF=$(DAC_RESULTS)/6_final.spef \
-			ECO_OUT=$(DAC_ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
+			ECO_OUT=$(DAC_ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+			ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) ECO_ROUTE_REACH=$(ECO_ROUTE_REACH) && \
 		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 		mv $(DAC_ECO_RESULTS)/inputs.sum.new $(DAC_ECO_RESULTS)/inputs.sum; \
 	fi
