@@ -83,11 +83,21 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 37,724 (sign-off)
      - 5,998 (sign-off)
+   * - E1
+     - ``cb3de31``
+     - hold stage on R2, touched nets routed, GDS
+     - +60.1 (sign-off timing)
+     - 0
+     - +7.6 (sign-off timing)
+     - not run
+     - 0 (router)
+     - not counted
+     - not read
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
 R2-H2 repeats its hold stage with the list. The figures of R2-H2 are in
-signoff.csv.
+signoff.csv. E1 was judged by sign-off timing alone.
 
 Records
 -------
@@ -99,3 +109,4 @@ Records
    r1_first_route
    s1_whole_signoff
    r2_clock_leaves_and_hold
+   e1_eco_route
