@@ -103,11 +103,22 @@ runs that decided something follow the table.
      - not run
      - 41,534 with taps
      - 6,061 with taps
+   * - E1
+     - ``cb3de31``
+     - hold stage on R2, touched nets routed, GDS
+     - +60.1 (sign-off timing)
+     - 0
+     - +7.6 (sign-off timing)
+     - not run
+     - 0 (router)
+     - not counted
+     - not read
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
 R2-H2 repeats its hold stage with the list. The figures of R2-H2 are in
-signoff.csv. C2 reworks the scan chains and stops at global routing.
+signoff.csv. C2 reworks the scan chains and stops at global routing. E1
+was judged by sign-off timing alone.
 
 Records
 -------
@@ -122,3 +133,4 @@ Records
    c1_clock_tree
    c2_scan_chains
    b1_core_reset
+   e1_eco_route
