@@ -119,7 +119,7 @@ proc ::dac_set_gate {inst tap count master} {
   for {set i 0} {$i < $count} {incr i} {
     set name "${prefix}_gate_delay_$i"
     set buffer [odb::dbInst_create $block $master $name]
-    set delayed [odb::dbNet_create $block $name]
+    set delayed [odb::dbNet_create $block ${prefix}_gate_delayed_$i]
     $delayed setSigType CLOCK
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
