@@ -113,6 +113,16 @@ runs that decided something follow the table.
      - 0 (router)
      - not counted
      - not read
+   * - R3
+     - ``2739445``
+     - hold stage, whole sign-off
+     - +43.8 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,781 (sign-off)
+     - 5,862 (sign-off)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
@@ -134,3 +144,4 @@ Records
    c2_scan_chains
    b1_core_reset
    e1_eco_route
+   r3_full_rebuild
