@@ -10,14 +10,16 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-The design is **not signed off**. The last whole sign-off run in both modes
-(run R2-H2, the routed design after its hold stage) ended `SIGNOFF FAIL`: 25
-checks passed, one scan-out driver is 1.2 ps over the slew limit at SS, and
-gate-level simulation of the core-reset test fails on an RTL defect (a
-one-cycle `rst_n` pulse during an AXI read). The defect is fixed in the RTL
-since that run (review case S3a), and the synthesized netlist now passes the
-gate-level bench, but the routed design has not been rebuilt. Both stand in
-[signoff/pending](signoff/pending) with their figures.
+The design is **not signed off**. The last whole sign-off run (R3, a full
+rebuild on commit `2739445` with the core reset fix, the balanced clock tree,
+the new scan chains and the hold stage that routes only its own nets) ended
+`SIGNOFF FAIL` with 18 checks passed. Setup, hold, clock, slew, routing, DRC
+and LVS passed. Every check that reads the final netlist stopped, because a
+delay buffer in front of a clock gate drove a net of its own name, which the
+written Verilog declares twice; the committed views were from the earlier
+routed design. The naming is fixed and run R4 starts again from the clock
+tree. The gate-level core reset row stays in [signoff/pending](signoff/pending)
+until a final netlist passes.
 
 ## RTL freeze
 
@@ -36,27 +38,28 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +60.8 ps, worst of both modes and every corner | R2-H2 |
-| Hold at SS, TT and FF | met | +7.2 ps worst (FF) | R2-H2 |
-| Clock slew at TT | at most 60 ps | 50.2 ps | R2-H2 |
-| Port skew of `clk` | at most 58.8 ps | 27.8 ps | R2-H2 |
-| Register skew and mean insertion of `clk` at SS (clock report) | reported | 104.0 ps, 400.0 ps | R2-H2 |
-| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R2-H2 |
-| Static IR drop at the bumps | at most 3% per rail | 1.94% VDD, 2.15% VSS | R2-H2 |
-| Power, workload at TT | reported | 81.3 mW (macros 73.1 mW) | R2-H2 |
+| Core clock, setup at SS | 850 MHz | +43.8 ps, worst of both modes and every corner | R3 |
+| Hold at SS, TT and FF | met | +6.7 ps worst (FF) | R3 |
+| Clock slew at TT | at most 60 ps | 42.6 ps (registers); 40.8 ps at SS on clock-gate and 45.3 ps on macro clock pins | R3 |
+| Port skew of `clk` | at most 58.8 ps | 31.6 ps | R3 |
+| Register skew and mean insertion of `clk` at SS (clock report) | reported | 88.2 ps, 420.8 ps (59.1 ps skew at FF); 2,913 hold buffers | R3 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's | R3 |
+| Static IR drop at the bumps | at most 3% per rail | 1.94% VDD, 2.15% VSS (R3 did not run it) | R2-H2 |
+| Power, workload at TT | reported | 81.3 mW (macros 73.1 mW, an estimate on typical-only SRAM views; R3 did not run it) | R2-H2 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Coverage, lines and branches | at least 90% | 99.4%, 98.9% | R2-H2 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R2-H2 |
-| Gate-level bench | every run passes | `test=core_reset` fails on both netlists | R2-H2 |
-| Placed instances | about 50,000 | 37,724 (planned size corrected) | R2-H2 |
-| SRAM macros | 19 | 19 | R2-H2 |
-| Cells on the approved list | all | all (40 off-list hold cells in R2-H1 were replaced) | R2-H2 |
-| SLVT share | at most 25% | 0.4% | R2-H2 |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R3 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R3 |
+| Gate-level bench | every run passes | every run passes on the synthesized netlist; the final netlist could not be read | R3 |
+| Placed instances | about 50,000 | 35,781 (planned size corrected) | R3 |
+| SRAM macros | 19 | 19 | R3 |
+| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R3 |
+| Cells on the approved list | all | all | R3 |
+| SLVT share | at most 25% | 0.4% (129 cells) | R3 |
 | Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R2 |
-| Scan chains | at most 1,000 flip-flops, one clock each | 14 of 560 or 561 on `clk`, 2 of 297 on `ring_clk`; shift through all 16 passes | R2-H2 |
-| Data slew | at most 320 ps | 321.2 ps on one scan-out driver at SS | R2-H2 |
-| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF FAIL` (scan-out slew; gate-level core reset open) | R2-H2 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift simulation passed at the tree stage (C2), not on R3's netlist | C2 |
+| Data slew | at most 320 ps | 243.9 ps at SS | R3 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF FAIL` (final netlist unreadable, views from R2-H2) | R3 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
 last whole run in [runs/signoff.csv](runs/signoff.csv).
