@@ -89,6 +89,26 @@ all three again with the routed design.
 committed files by `make signoff`. A stage is done again when the content of
 its inputs changes, not their dates.
 
+## Hand-off
+
+Every view is built from the routed design after its hold stage. The views
+and what each leaves out are described in the integration notes (Views).
+
+| View | Make target | Path |
+|---|---|---|
+| GDS, with empty cells for the SRAM macros | `make views` | `build/views/dac.gds` |
+| Netlist, and with supply pins for LVS | `make views` | `build/views/dac.v`, `build/views/dac_pg.v` |
+| LEF abstract, reserved M7 tracks open | `make views` (`make views-update` to commit) | `views/dac.lef` |
+| Liberty timing models at SS, TT and FF | `make views` (`make views-update` to commit) | `views/dac_ss.lib`, `views/dac_tt.lib`, `views/dac_ff.lib` |
+| SPEF at SS, TT and FF | `make views` | `build/views/dac_SS.spef`, `dac_TT.spef`, `dac_FF.spef` |
+| Constraints, `func` and `shift` | `make views` | `build/views/dac_func.sdc`, `dac_shift.sdc` |
+| Approved cell list and its script | `make place` | `build/dac/cells/approved.txt`, `scripts/cell_list.tcl` |
+| Run records | | `runs/` |
+
+The committed LEF and Liberty files were written from run R2-H2 and differ
+from R3's rebuild, which sign-off's `rebuilt` check reported. They are
+replaced from the run that signs off.
+
 ## Documents
 
 - [Specification](doc/specification.rst): units, caches, pipeline, walker, fences, resets and clocks.
