@@ -6,10 +6,11 @@ the I/O bridge of two root ports and a stop of the coherent fabric. This
 document lists what the SoC must provide and what it must not assume. Ports,
 registers and tables are in the interface document.
 
-The block is not signed off. Its figures come from run R2-H2 (the routed
-design after its hold stage, recorded in Runs) and from
-``make views`` on the database of that run. They will be replaced after the
-final run.
+The block is signed off by run R4. The figures below come from run R2-H2
+(the routed design after its hold stage, recorded in Runs) and from
+``make views`` on the database of that run, unless they name R4. R4 differs
+from them by a few percent at most (setup +43.6 ps, hold +6.7 ps, IR drop
+1.95% and 2.15%, power 81.4 mW), and the committed views are R4's.
 
 Outline and pins
 ----------------

@@ -123,10 +123,20 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 35,781 (sign-off)
      - 5,862 (sign-off)
+   * - R4
+     - ``1ea8fad``
+     - hold stage, whole sign-off, SIGNOFF PASS
+     - +43.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,783 (sign-off)
+     - 5,862 (sign-off)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
-R2-H2 repeats its hold stage with the list. The figures of R2-H2 are in
+R2-H2 repeats its hold stage with the list. The figures of R4, the run that signed off, are in
 signoff.csv. C2 reworks the scan chains and stops at global routing. E1
 was judged by sign-off timing alone.
 
@@ -145,3 +155,4 @@ Records
    b1_core_reset
    e1_eco_route
    r3_full_rebuild
+   r4_signoff_pass

@@ -2,7 +2,7 @@ name,figure,value
 dac,bench_cycles,175919
 dac,bench_hit_checks_per_kcycle,2000
 dac,bench_hit_latency_cycles,6
-dac,cell_area_um2,5861.73
+dac,cell_area_um2,5861.87
 dac,core_area_um2,32793.6
 dac,die_area_um2,32908.7
 dac,excepted_endpoints,4255
@@ -10,7 +10,8 @@ dac,exceptions,18
 dac,hold_slack_ns,0.006726
 dac,max_delays_ns,20.176
 dac,period_ns,1.176
-dac,setup_slack_ns,0.04383
+dac,power_mw,81.4005
+dac,setup_slack_ns,0.043626
 dac,synth_cells,30251
 dac,timed_endpoints,36904
 dac,wire_length_um,325859

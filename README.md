@@ -10,16 +10,14 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-The design is **not signed off**. The last whole sign-off run (R3, a full
-rebuild on commit `2739445` with the core reset fix, the balanced clock tree,
-the new scan chains and the hold stage that routes only its own nets) ended
-`SIGNOFF FAIL` with 18 checks passed. Setup, hold, clock, slew, routing, DRC
-and LVS passed. Every check that reads the final netlist stopped, because a
-delay buffer in front of a clock gate drove a net of its own name, which the
-written Verilog declares twice; the committed views were from the earlier
-routed design. The naming is fixed and run R4 starts again from the clock
-tree. The gate-level core reset row stays in [signoff/pending](signoff/pending)
-until a final netlist passes.
+The design is **signed off** by run R4: `make signoff NUM_CORES=8` on commit
+`1ea8fad` ended `SIGNOFF PASS` in both modes (`func` and `shift`) at every
+corner, with 28 checks passed, and every own check of the routed design
+passed. R4 restarted the flow at the clock tree from the placement of R3, a
+full rebuild from an empty build folder whose earlier stages had the same
+inputs (runs/r4_signoff_pass.rst). A rebuild of every stage from an empty
+folder on the signed-off commit, and the release run, have not been made.
+The pending list is empty.
 
 ## RTL freeze
 
@@ -38,29 +36,30 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +43.8 ps, worst of both modes and every corner | R3 |
-| Hold at SS, TT and FF | met | +6.7 ps worst (FF) | R3 |
-| Clock slew at TT | at most 60 ps | 42.6 ps (registers); 40.8 ps at SS on clock-gate and 45.3 ps on macro clock pins | R3 |
-| Port skew of `clk` | at most 58.8 ps | 31.6 ps | R3 |
-| Register skew and mean insertion of `clk` at SS (clock report) | reported | 88.2 ps, 420.8 ps (59.1 ps skew at FF); 2,913 hold buffers | R3 |
-| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's | R3 |
-| Static IR drop at the bumps | at most 3% per rail | 1.94% VDD, 2.15% VSS (R3 did not run it) | R2-H2 |
-| Power, workload at TT | reported | 81.3 mW (macros 73.1 mW, an estimate on typical-only SRAM views; R3 did not run it) | R2-H2 |
+| Core clock, setup at SS | 850 MHz | +43.6 ps, worst of both modes and every corner | R4 |
+| Hold at SS, TT and FF | met | +6.7 ps worst (FF) | R4 |
+| Clock slew at TT | at most 60 ps | 42.6 ps on registers, and every clock-gate and macro clock pin within 60 ps (clock report) | R4 |
+| Port skew of `clk` | at most 58.8 ps | 31.9 ps | R4 |
+| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 89.1 ps, 421.1 ps (59.6 ps skew at FF); 2,915 hold buffers | R4 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R4 |
+| Static IR drop at the bumps | at most 3% per rail | 1.95% VDD, 2.15% VSS | R4 |
+| Power, workload at TT | reported | 81.4 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R4 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R3 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R3 |
-| Gate-level bench | every run passes | every run passes on the synthesized netlist; the final netlist could not be read | R3 |
-| Placed instances | about 50,000 | 35,781 (planned size corrected) | R3 |
-| SRAM macros | 19 | 19 | R3 |
-| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R3 |
-| Cells on the approved list | all | all | R3 |
-| SLVT share | at most 25% | 0.4% (129 cells) | R3 |
-| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R2 |
-| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift simulation passed at the tree stage (C2), not on R3's netlist | C2 |
-| Data slew | at most 320 ps | 243.9 ps at SS | R3 |
-| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF FAIL` (final netlist unreadable, views from R2-H2) | R3 |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R4 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R4 |
+| Gate-level bench | every run passes | every run passes on both netlists from every start | R4 |
+| Placed instances | about 50,000 | 35,783 (planned size corrected) | R4 |
+| SRAM macros | 19 | 19 | R4 |
+| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R4 |
+| Cells on the approved list | all | all | R4 |
+| SLVT share | at most 25% | 0.4% (129 cells) | R4 |
+| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R4 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R4 |
+| Data slew | at most 320 ps | 246.5 ps at SS | R4 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 28 checks passed | R4 |
 
+Figures marked R4 come from `make signoff NUM_CORES=8` on commit `1ea8fad`.
 Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
 last whole run in [runs/signoff.csv](runs/signoff.csv).
 
@@ -105,9 +104,10 @@ and what each leaves out are described in the integration notes (Views).
 | Approved cell list and its script | `make place` | `build/dac/cells/approved.txt`, `scripts/cell_list.tcl` |
 | Run records | | `runs/` |
 
-The committed LEF and Liberty files were written from run R2-H2 and differ
-from R3's rebuild, which sign-off's `rebuilt` check reported. They are
-replaced from the run that signs off.
+The committed LEF and Liberty files were written from R4, and sign-off's
+`rebuilt` check found them equal to R4's rebuild. The Liberty models carry
+only late clock-to-output times and no derates, so the integration notes
+give the earliest output times and the margins to keep at the SoC.
 
 ## Documents
 
