@@ -10,14 +10,14 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-The design is **signed off** by run R4: `make signoff NUM_CORES=8` on commit
-`1ea8fad` ended `SIGNOFF PASS` in both modes (`func` and `shift`) at every
-corner, with 28 checks passed, and every own check of the routed design
-passed. R4 restarted the flow at the clock tree from the placement of R3, a
-full rebuild from an empty build folder whose earlier stages had the same
-inputs (runs/r4_signoff_pass.rst). A rebuild of every stage from an empty
-folder on the signed-off commit, and the release run, have not been made.
-The pending list is empty.
+Run R4 gave the first `SIGNOFF PASS`: `make signoff NUM_CORES=8` on commit
+`1ea8fad` passed in both modes (`func` and `shift`) at every corner, with 28
+checks passed, and every own check of the routed design passed. R4 restarted
+the flow at the clock tree from the placement of R3, a full rebuild from an
+empty build folder whose earlier stages had the same inputs
+(runs/r4_signoff_pass.rst). The design counts as signed off once a rebuild of
+every stage from an empty build folder repeats that verdict, which has not
+been run yet, and release 1.0 waits for it. The pending list is empty.
 
 ## RTL freeze
 
