@@ -133,11 +133,21 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 35,783 (sign-off)
      - 5,862 (sign-off)
+   * - R5
+     - ``990238a``
+     - full rebuild from an empty build folder, whole sign-off and release run, SIGNOFF PASS
+     - +43.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,783 (sign-off)
+     - 5,862 (sign-off)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
-R2-H2 repeats its hold stage with the list. The figures of R4, the run that signed off, are in
-signoff.csv. C2 reworks the scan chains and stops at global routing. E1
+R2-H2 repeats its hold stage with the list. The figures of R5, the release run, are in
+signoff.csv, and equal R4's. C2 reworks the scan chains and stops at global routing. E1
 was judged by sign-off timing alone.
 
 Records
@@ -156,3 +166,4 @@ Records
    e1_eco_route
    r3_full_rebuild
    r4_signoff_pass
+   r5_release

@@ -10,14 +10,15 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-Run R4 gave the first `SIGNOFF PASS`: `make signoff NUM_CORES=8` on commit
-`1ea8fad` passed in both modes (`func` and `shift`) at every corner, with 28
-checks passed, and every own check of the routed design passed. R4 restarted
-the flow at the clock tree from the placement of R3, a full rebuild from an
-empty build folder whose earlier stages had the same inputs
-(runs/r4_signoff_pass.rst). The design counts as signed off once a rebuild of
-every stage from an empty build folder repeats that verdict, which has not
-been run yet, and release 1.0 waits for it. The pending list is empty.
+The design is signed off. Release 1.0 is commit `990238a`: run R5, a clean
+clone of that commit with an empty build folder, ran `make signoff
+NUM_CORES=8` to `SIGNOFF PASS` in both modes (`func` and `shift`) at every
+corner with 29 checks passed, every own check of the routed design passed,
+the rebuilt views equalled the committed ones, and `signoff run
+signoff/dac.toml --release` then passed with 30 checks
+([record of R5](runs/r5_release.rst)). R5 repeats R4, the first `SIGNOFF PASS`, figure for
+figure. The pending list is empty. What release 1.0 leaves open is listed
+under Release 1.0 below.
 
 ## RTL freeze
 
@@ -36,30 +37,31 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +43.6 ps, worst of both modes and every corner | R4 |
-| Hold at SS, TT and FF | met | +6.7 ps worst (FF) | R4 |
-| Clock slew at TT | at most 60 ps | 42.6 ps on registers, and every clock-gate and macro clock pin within 60 ps (clock report) | R4 |
-| Port skew of `clk` | at most 58.8 ps | 31.9 ps | R4 |
-| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 89.1 ps, 421.1 ps (59.6 ps skew at FF); 2,915 hold buffers | R4 |
-| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R4 |
-| Static IR drop at the bumps | at most 3% per rail | 1.95% VDD, 2.15% VSS | R4 |
-| Power, workload at TT | reported | 81.4 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R4 |
+| Core clock, setup at SS | 850 MHz | +43.6 ps, worst of both modes and every corner | R5 |
+| Hold at SS, TT and FF | met | +6.7 ps worst (FF) | R5 |
+| Clock slew at TT | at most 60 ps | 42.6 ps on registers, and every clock-gate and macro clock pin within 60 ps (clock report) | R5 |
+| Port skew of `clk` | at most 58.8 ps | 31.9 ps | R5 |
+| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 89.1 ps, 421.1 ps (59.6 ps skew at FF); 2,915 hold buffers | R5 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R5 |
+| Static IR drop at the bumps | at most 3% per rail | 1.95% VDD, 2.15% VSS | R5 |
+| Power, workload at TT | reported | 81.4 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R5 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R4 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R4 |
-| Gate-level bench | every run passes | every run passes on both netlists from every start | R4 |
-| Placed instances | about 50,000 | 35,783 (planned size corrected) | R4 |
-| SRAM macros | 19 | 19 | R4 |
-| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R4 |
-| Cells on the approved list | all | all | R4 |
-| SLVT share | at most 25% | 0.4% (129 cells) | R4 |
-| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R4 |
-| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R4 |
-| Data slew | at most 320 ps | 246.5 ps at SS | R4 |
-| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 28 checks passed | R4 |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R5 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R5 |
+| Gate-level bench | every run passes | every run passes on both netlists from every start | R5 |
+| Placed instances | about 50,000 | 35,783 (planned size corrected) | R5 |
+| SRAM macros | 19 | 19 | R5 |
+| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R5 |
+| Cells on the approved list | all | all | R5 |
+| SLVT share | at most 25% | 0.4% (129 cells) | R5 |
+| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R5 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R5 |
+| Data slew | at most 320 ps | 246.5 ps at SS | R5 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 28 checks passed | R5 |
 
-Figures marked R4 come from `make signoff NUM_CORES=8` on commit `1ea8fad`.
+Figures marked R5 come from `make signoff NUM_CORES=8` on a clean clone of
+commit `990238a` (release 1.0), and equal those of R4 on commit `1ea8fad`.
 Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
 last whole run in [runs/signoff.csv](runs/signoff.csv).
 
@@ -105,9 +107,44 @@ and what each leaves out are described in the integration notes (Views).
 | Run records | | `runs/` |
 
 The committed LEF and Liberty files were written from R4, and sign-off's
-`rebuilt` check found them equal to R4's rebuild. The Liberty models carry
+`rebuilt` check found them equal to the views of R4 and of the full rebuild
+R5. The Liberty models carry
 only late clock-to-output times and no derates, so the integration notes
 give the earliest output times and the margins to keep at the SoC.
+
+## Release 1.0
+
+Release 1.0 is commit `990238a` (tag `release-1.0`), whose full rebuild R5
+gave `SIGNOFF PASS` in the sign-off run and in the release run, with every
+own check passing. Later commits change only the records and documents
+unless the table in runs/runs.rst says otherwise.
+
+Closed in 1.0: every check of the sign-off in both modes at every corner,
+the goals of the specification (hit rate, hit latency, die area within the
+outline of the RTL freeze), the core reset case of a one-cycle `rst_n`
+pulse with a read offered, the data slew of the scan-out drivers, the hold
+stage that keeps every wire it does not need to change, and the hand-off
+views with their checks.
+
+Open in 1.0, and said where each applies:
+
+- Register skew of `clk` at SS is 89.1 ps against the 60 ps aimed at, and
+  the hold buffers (2,915) fell by 41% from the 4,918 of the first routed
+  runs against the half aimed at. The registers outside the clock gates
+  alone spread 80 ps at SS, the tree builder's own spread (record of run
+  C1). At the clock tree stage of R4, 1,608 of the hold buffers were on
+  input ports, repaired against a budget that the flow shortens by 20 ps,
+  while sign-off found those paths at +35.9 ps of hold slack or more at FF.
+  Run X1 tries the flow without the 20 ps; it is not in 1.0.
+- The Liberty models carry only the late clock-to-output and no derates,
+  so the SoC must keep the margins that the integration notes (Timing
+  models) give, or time the block flat.
+- Power (81.4 mW) and IR drop rest on the SRAM macros' typical-only views
+  and are estimates.
+- Known weaknesses: repeated code in the clock scripts, the scan stitching
+  and the LEF scripts; the widening step of the hold stage was never
+  triggered; control mutant 91 survives as an equivalent mutant (it only
+  reorders the level-0 clear).
 
 ## Documents
 
