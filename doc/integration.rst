@@ -6,11 +6,11 @@ the I/O bridge of two root ports and a stop of the coherent fabric. This
 document lists what the SoC must provide and what it must not assume. Ports,
 registers and tables are in the interface document.
 
-The block is signed off by run R4. The figures below come from run R2-H2
-(the routed design after its hold stage, recorded in Runs) and from
-``make views`` on the database of that run, unless they name R4. R4 differs
-from them by a few percent at most (setup +43.6 ps, hold +6.7 ps, IR drop
-1.95% and 2.15%, power 81.4 mW), and the committed views are R4's.
+The block is signed off by run R5, the full rebuild of release 1.0 (commit
+``990238a``) from an empty build folder, recorded in Runs. R5 repeats R4's
+routed design, views and sign-off figures exactly, and the committed views
+are the ones it built. The figures below come from R5, its sign-off run and
+its ``make views``, unless a sentence names another run.
 
 Outline and pins
 ----------------
@@ -138,16 +138,17 @@ under it at points 2 um apart along each strap. If the SoC's bumps stand
 elsewhere, the figures below do not hold and the analysis must be repeated
 with the SoC's bump positions.
 
-Run R2-H2 gives a static drop inside the block, from the bumps to the cells,
-of 13.6 mV on ``VDD`` (1.94%) and 15.1 mV on ``VSS`` (2.15%) of 0.70 V at TT,
-with the 81.3 mW of the workload below. The limit of 3% per rail is shared
+Run R5 gives a static drop inside the block, from the bumps to the cells,
+of 13.6 mV on ``VDD`` (1.95%) and 15.1 mV on ``VSS`` (2.15%) of 0.70 V at TT,
+with the 81.4 mW of the workload below. The limit of 3% per rail is shared
 between the levels, since their drops add, so the SoC's grid and package may
-add at most 1.06% (7.4 mV) on ``VDD`` and 0.85% (6.0 mV) on ``VSS`` to one
+add at most 1.05% (7.4 mV) on ``VDD`` and 0.85% (5.9 mV) on ``VSS`` to one
 copy's supply at this current. These figures are estimates, because the
-macros' power comes from their typical-only views.
+macros' power comes from their typical-only views and the specification's
+full-load figures.
 
 Power at TT on the bench's sustained workload (two checks per cycle on hits)
-in run R2-H2, for one copy:
+in run R5, for one copy:
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +156,19 @@ in run R2-H2, for one copy:
    * - Part
      - Power (mW)
    * - Total
-     - 81.3
+     - 81.4
    * - SRAM macros (estimate, typical-only views)
      - 73.1
    * - Clock network
-     - 3.9
+     - 4.0
    * - Leakage
      - 2.5
 
-Each macro draws 3.2 to 3.9 mW on this workload, more than the
-specification's full-load figures of 1.5 mW and 0.8 mW, which the analysis
-therefore does not use.
+Each macro draws 2.4 to 2.5 mW on this workload in its typical-only Liberty
+view. Sign-off adds the specification's full-load figure to every instance
+(1.5 mW for ``fakeram_256x64``, 0.8 mW for ``fakeram7_256x32`` and
+``fakeram_32x46``), so each macro counts 3.2 to 4.0 mW in the total and in
+the IR drop. Of the 73.1 mW of the macros, 26.4 mW are these added figures.
 
 Clocks and port timing
 ----------------------
@@ -173,8 +176,8 @@ Clocks and port timing
 ``clk`` (850 MHz) and ``ring_clk`` (200 MHz) come from the SoC and are
 asynchronous to each other. Each has its own tree inside the block. Port
 budgets count from the mean clock arrival at the block's registers, and the
-registers on port paths lie within 27.8 ps of that mean (sign-off's port
-skew in run R2-H2, limit 58.8 ps).
+registers on port paths lie within 31.9 ps of that mean (sign-off's port
+skew in run R5, limit 58.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -184,13 +187,13 @@ skew in run R2-H2, limit 58.8 ps).
      - at TT (ps)
      - at FF (ps)
    * - ``clk``
-     - 400.0
-     - 280.8
-     - 213.6
+     - 421.1
+     - 294.8
+     - 223.3
    * - ``ring_clk``
-     - 231.0
-     - 160.8
-     - 121.7
+     - 220.9
+     - 153.5
+     - 116.2
 
 The SoC's tree must therefore reach each copy's ``clk`` and ``ring_clk`` pins
 this much earlier than the registers of the bridge, the fabric stop and the
@@ -215,7 +218,7 @@ clock pins.
      - ``BUFx4_ASAP7_75t_R``, 5 fF
 
 Seen from the clock edge at the block's own clock pin, the port paths need
-the following, without OCV derates (``make views``, database of run R2-H2).
+the following, without OCV derates (``make views`` in run R5).
 A negative setup time means that the input may change after the edge.
 
 .. list-table::
@@ -229,64 +232,64 @@ A negative setup time means that the input may change after the edge.
      - Earliest output (ps)
    * - SS
      - ``check0_*``
-     - 89.1
-     - 245.0
-     - 836.4
-     - 473.7
+     - 150.7
+     - 262.4
+     - 830.2
+     - 489.5
    * - SS
      - ``check1_*``
-     - 64.3
-     - 260.4
-     - 830.4
-     - 470.5
+     - 119.1
+     - 243.4
+     - 818.0
+     - 490.5
    * - SS
      - ``axi_*``
-     - -133.3
-     - 215.8
-     - 748.8
-     - 492.4
+     - -128.5
+     - 220.3
+     - 746.8
+     - 529.2
    * - SS
      - ``ring_in_*``
-     - 224.6
-     - 152.4
-     - 492.4
-     - 374.9
+     - 159.1
+     - 145.5
+     - 407.5
+     - 349.6
    * - SS
      - ``ring_out_*``
-     - 281.0
-     - 112.3
-     - 418.7
-     - 333.5
+     - 268.3
+     - 109.4
+     - 408.7
+     - 331.9
    * - FF
      - ``check0_*``
-     - 38.8
-     - 140.6
-     - 464.2
-     - 260.6
+     - 66.5
+     - 138.1
+     - 434.0
+     - 263.0
    * - FF
      - ``check1_*``
-     - 28.8
-     - 142.2
-     - 457.9
-     - 258.0
+     - 46.7
+     - 141.6
+     - 431.4
+     - 264.0
    * - FF
      - ``axi_*``
-     - -93.8
-     - 136.1
-     - 402.4
-     - 267.5
+     - -89.3
+     - 137.3
+     - 402.0
+     - 287.5
    * - FF
      - ``ring_in_*``
-     - 126.4
-     - 85.3
-     - 254.2
-     - 201.7
+     - 93.1
+     - 81.8
+     - 212.8
+     - 189.8
    * - FF
      - ``ring_out_*``
-     - 161.5
-     - 66.0
-     - 216.5
-     - 183.5
+     - 158.7
+     - 63.5
+     - 210.4
+     - 180.7
 
 Timing models
 -------------
@@ -298,9 +301,10 @@ several corners loaded the fast model gets the slow clock-to-output. The
 constraints are those of the ``func`` mode without ``set_driving_cell``,
 which the tool would count into every arc, and without ``set_load``. The tool
 sets the port loads aside only after the parasitics have been annotated with
-them, so the output arcs would count the load twice (up to 15 ps at 5 fF and
-28 ps at 10 fF on the database of run R2-H2). No port path passes an SRAM
-macro, so the models do not rest on the macros' typical-only views.
+them, so the output arcs count the load twice if the timing was updated with
+the loads before the model is written (up to 16 ps at 5 fF and 28 ps at
+10 fF at SS on the database of run R5). No port path passes an SRAM macro,
+so the models do not rest on the macros' typical-only views.
 
 ``make views`` times every check, AXI and ring port of each model in a
 wrapper that holds the block as its one cell, and the routed block itself
@@ -313,10 +317,11 @@ follows from what the model leaves out. Its input checks reproduce the
 block's nominal timing exactly. An output arc adds the driver's delay into a
 lumped load to an arrival taken without load, so the extra delay of the
 SoC's load through the resistance of the block's own output wire is missing.
-For the longest output wires (up to 8 fF of wire) that is 2 to 4 ps at the
-specified loads, and 5 ps is 0.4% of the core period.
+The block's output wires carry up to 8.9 fF, and the check finds the output
+arcs at most 3.0 ps optimistic at the specified loads. 5 ps is 0.4% of the
+core period.
 
-The largest differences of the check on run R2-H2, model slack less block
+The largest differences of the check on run R5, model slack less block
 slack in ps over the three corners:
 
 .. list-table::
@@ -330,46 +335,46 @@ slack in ps over the three corners:
      - Input hold with OCV
      - Output hold
    * - ``check0_*``
-     - +3.6
+     - +2.7
      - 0.0
-     - +3.6
-     - +36.3
-     - +28.0
-     - +280.6
+     - +2.7
+     - +42.4
+     - +27.3
+     - +290.0
    * - ``check1_*``
-     - +3.2
+     - +3.0
      - 0.0
-     - +3.2
-     - +36.1
-     - +26.5
-     - +292.9
+     - +3.0
+     - +39.4
+     - +27.4
+     - +284.6
    * - ``axi_*``
-     - +3.8
+     - +2.0
      - 0.0
-     - +3.8
-     - +28.7
-     - +28.2
-     - +208.2
+     - +2.0
+     - +31.8
+     - +30.8
+     - +149.6
    * - ``ring_in_*``
-     - +2.1
+     - +1.9
      - 0.0
      - 0.0
-     - +28.8
-     - +16.1
-     - +108.7
+     - +24.6
+     - +15.4
+     - +36.2
    * - ``ring_out_*``
-     - +3.0
+     - +2.3
      - 0.0
-     - +3.0
-     - +30.6
-     - +14.0
+     - +2.3
      - +29.9
+     - +13.7
+     - +30.1
 
 The last three columns are not bounded, and the SoC must allow for them. The
 arcs are nominal, because ``write_timing_model`` sets the OCV derates aside.
 The SoC's own 5% derates then scale the clock-to-output arcs as they scale
 the block's paths, but they do not reach the setup and hold checks of the
-inputs, which come out up to 36.3 ps (setup) and 28.2 ps (hold) optimistic
+inputs, which come out up to 42.4 ps (setup) and 30.8 ps (hold) optimistic
 at SS, and less at TT and FF. Paths into the block need that much margin in
 the SoC's timing of the model, or flat timing. The models also give only the
 late clock-to-output, so the SoC's hold checks on paths from the block's
@@ -442,15 +447,15 @@ written in ``func``, do not have these arcs.
    * - Chains
      - Clock
      - Inputs and outputs
-     - Flip-flops each (run R2-H2)
+     - Flip-flops each (run R5)
    * - 14
      - ``clk``
      - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - 560 or 561
+     - 560 to 563
    * - 2
      - ``ring_clk``
      - ``scan_in[15:14]``, ``scan_out[15:14]``
-     - 297
+     - 295 and 299
 
 Each ``scan_out`` shows its ``scan_in`` after the chain's length, with no
 inversion. The chains need no lockup latch because no chain mixes clocks.
