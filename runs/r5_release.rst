@@ -120,9 +120,9 @@ What the release leaves open
 
 - Register skew of ``clk`` at SS is 89.1 ps against the 60 ps aimed at
   (record of run C1), and hold buffers fell by 41% from R2-H2 against the half
-  aimed at. Run X1 tries the flow without its own 20 ps of extra input
-  hold margin, which puts most of the input-port buffers in; it is not in
-  release 1.0.
+  aimed at. Run X1 takes out the flow's own 20 ps of extra input hold
+  margin, which put 557 buffers in at the tree stage that sign-off did not
+  need; it is not in release 1.0.
 - The Liberty models carry only late clock-to-output and no derates
   (integration notes, Timing models).
 - Power and IR drop rest on the SRAM macros' typical-only views, and are

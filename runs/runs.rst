@@ -143,6 +143,16 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 35,783 (sign-off)
      - 5,862 (sign-off)
+   * - X1
+     - ``d599b5d`` (branch ``input-hold``)
+     - routed design before its hold stage, 4 threads; hold stage not settled
+     - +88.6 (sign-off timing)
+     - 0
+     - +3.3 (sign-off timing)
+     - 0
+     - 0 (router)
+     - not counted
+     - not read
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
@@ -167,3 +177,4 @@ Records
    r3_full_rebuild
    r4_signoff_pass
    r5_release
+   x1_input_hold
