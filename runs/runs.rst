@@ -145,7 +145,7 @@ runs that decided something follow the table.
      - 5,862 (sign-off)
    * - X1
      - ``d599b5d`` (branch ``input-hold``)
-     - routed design before its hold stage, 4 threads; hold stage not settled
+     - routed design before its hold stage, 4 threads; hold stage stopped at 22 violations
      - +88.6 (sign-off timing)
      - 0
      - +3.3 (sign-off timing)

@@ -62,17 +62,33 @@ the input registers' neighbourhoods. The input paths keep at least 12 ps of
 hold slack at FF, 2 ps more than the flow's own margin, which shows that
 the estimate and sign-off now agree on them.
 
-The hold stage of X1 did not settle. Its first routing attempt on the 24
-touched nets stopped on a pin without an access point (``DRT-1231`` on the
-scan-enable pin of a miss-queue flip-flop), and the stage added that net as
-it should. The second attempt stopped at 22 violations for 40 passes, every
-one of them shorts and spacing errors between a new hold buffer's net on
-``ring_in_data[5]`` and its neighbours ``ring_in_data[6]``,
-``ring_in_addr[4]`` and ``ring_in_op[0]``, near their pins on the north
-edge. The third attempt widened the set to the nets near the edited cells
-and the violations, and was still routing when this record was written.
+The hold stage of X1 did not settle, and it stopped the run as it must:
 
-Not done in X1: the views, the whole sign-off run and the own checks. The
-change is not in release 1.0. It needs the hold stage to route a buffer
-among the port pins, and then a full rebuild at 8 threads with its views
-committed.
+.. code-block:: text
+
+   eco: 12 cells added, 12 cells new or moved, 24 nets touched
+   eco: route attempt 1 on 24 nets, violations by pass
+   eco: no access point on pins of net5401, their nets are added
+   eco: route attempt 2 on 25 nets, violations by pass 79 32 22 22 22 ... 22
+   eco: nets near the edited cells and in the violations are added
+   eco: route attempt 3 on 514 nets, violations by pass 1204 83 55 22 22 ... 22
+   eco: route attempt 4 on 514 nets, violations by pass 1197 81 49 22 22 ... 22
+   Error: eco.tcl, 285 eco: 22 violations after 4 attempts
+
+The first attempt stopped on a pin without an access point (``DRT-1231`` on
+the scan-enable pin of a miss-queue flip-flop), and the stage added that net,
+the first time this step was exercised. Every later attempt ended at the same
+22 violations, although the nets that the router named were in the set from
+the third attempt on. They lie in two places. Shorts, spacing and cut
+spacing errors on M3 to M5 join the nets of ``ring_in_data[5]``,
+``ring_in_data[6]``, ``ring_in_addr[4]`` and ``ring_in_op[0]`` at x =
+186.5 um, y = 135 to 144 um, where the tree stage's hold buffers of these
+inputs stand in a column at the left edge of the free area. Shorts on M6
+between other signal nets repeat every 4 um along y = 134.46 um, from x =
+167.5 to 183.5 um. The stage took about 100 minutes at 4 threads. Why the
+router cannot clear either group was not found in this run.
+
+Not done in X1: the views, the whole sign-off run and the own checks, since
+``make signoff`` stopped in the hold stage. The change is not in release
+1.0. It needs the cause of the stuck violations found and the hold stage
+mended, then a full rebuild at 8 threads with its views committed.

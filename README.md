@@ -137,8 +137,8 @@ Open in 1.0, and said where each applies:
   while sign-off found those paths at +35.9 ps of hold slack or more at FF.
   Run X1 takes the 20 ps out: 557 fewer hold buffers at the tree stage,
   and the routed design met sign-off's setup (+88.6 ps) and hold (+3.3 ps)
-  before its hold stage, but that stage did not settle on a buffer among
-  the `ring_in_*` pins ([record of X1](runs/x1_input_hold.rst)). The change
+  before its hold stage, but that stage stopped with 22 routing violations
+  that four attempts did not clear ([record of X1](runs/x1_input_hold.rst)). The change
   is not in 1.0.
 - The Liberty models carry only the late clock-to-output and no derates,
   so the SoC must keep the margins that the integration notes (Timing
