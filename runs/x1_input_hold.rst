@@ -85,7 +85,13 @@ spacing errors on M3 to M5 join the nets of ``ring_in_data[5]``,
 186.5 um, y = 135 to 144 um, where the tree stage's hold buffers of these
 inputs stand in a column at the left edge of the free area. Shorts on M6
 between other signal nets repeat every 4 um along y = 134.46 um, from x =
-167.5 to 183.5 um. The stage took about 100 minutes at 4 threads. Why the
+167.5 to 183.5 um. Both places lie in the upper macro row, whose macros reach
+the north edge. The M6 shorts run across ``u_pipe1.u_context_ram`` and
+``u_pipe1.u_granule_tag_ram`` (x = 152.0 to 185.5 um), and the column at
+x = 186.5 um stands at the edge of the context RAM's halo. The ``ring_in_*``
+pins lie on the north edge at x = 141.5 to 160.4 um, partly above that row,
+and the input buffers they drive stand east of it, so their nets cross the
+macros on M5 and M6. The stage took about 100 minutes at 4 threads. Why the
 router cannot clear either group was not found in this run.
 
 Not done in X1: the views, the whole sign-off run and the own checks, since
