@@ -40,6 +40,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
 # placement
 export PLACE_DENSITY     = 0.55
 export GPL_TIMING_DRIVEN = 1
+# Output port buffers move to their pins ahead of placement repair, so that
+# the Liberty models see a short wire at each output (scripts/port_buffers.tcl).
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
 
 # Repair here and at global routing keeps slew and capacitance a fifth inside
 # the Liberty limits, because a net routed again can come out longer than its
