@@ -112,8 +112,9 @@ Findings of the first review
      - serious
      - The macro clock leaf arrives about 25 ps before the registers.
      - routed runs: hold at the fast corner and the hold cells on macro
-       inputs, none in R5 and 19 of 1,321 in R6 with the lead at 27.0 to
-       44.6 ps at FF
+       inputs, none in R5, 19 of 1,321 in R6 with the lead at 27.0 to
+       44.6 ps at FF, and none in R8 and R9 with the lead at 25.5 to 49.3 ps
+       at FF
    * - R13
      - A bit-level count gives about 22,000 instances, and the miss queue
        depth moves it by about 3,800 over its range, so no setting reaches
@@ -229,5 +230,5 @@ X1 (F1).
        test ports, which change only at test speed, over the row's last pin
        channel. This is an interface change of release 1.1 (integration
        notes, Outline and pins).
-     - hold stage of runs R6 and R7 with no router violation; floorplan
-       check of pin sides
+     - hold stage of runs R6 and R7 with no router violation (R8 and R9
+       needed no hold repair); floorplan check of pin sides

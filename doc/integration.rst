@@ -6,10 +6,10 @@ the I/O bridge of two root ports and a stop of the coherent fabric. This
 document lists what the SoC must provide and what it must not assume. Ports,
 registers and tables are in the interface document.
 
-The figures below come from run R6, the routed design of release 1.1, with
+The figures below come from run R9, the clean rebuild of release 1.1, with
 its sign-off run and its ``make views``, unless a sentence names another run.
-The committed views are the ones that R6 built. The release run R7 is
-recorded in Runs.
+The committed views are the ones that run R8 built from the same flow, and
+R9 rebuilt them byte for byte. Both runs are recorded in Runs.
 
 Outline and pins
 ----------------
@@ -140,7 +140,7 @@ under it at points 2 um apart along each strap. If the SoC's bumps stand
 elsewhere, the figures below do not hold and the analysis must be repeated
 with the SoC's bump positions.
 
-Run R6 gives a static drop inside the block, from the bumps to the cells,
+Run R9 gives a static drop inside the block, from the bumps to the cells,
 of 13.4 mV on ``VDD`` (1.91%) and 15.0 mV on ``VSS`` (2.14%) of 0.70 V at TT,
 with the 80.5 mW of the workload below. The limit of 3% per rail is shared
 between the levels, since their drops add, so the SoC's grid and package may
@@ -150,7 +150,7 @@ macros' power comes from their typical-only views and the specification's
 full-load figures.
 
 Power at TT on the bench's sustained workload (two checks per cycle on hits)
-in run R6, for one copy:
+in run R9, for one copy:
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ in run R6, for one copy:
    * - SRAM macros (estimate, typical-only views)
      - 73.1
    * - Clock network
-     - 3.3
+     - 3.2
    * - Leakage
      - 2.5
 
@@ -178,8 +178,8 @@ Clocks and port timing
 ``clk`` (850 MHz) and ``ring_clk`` (200 MHz) come from the SoC and are
 asynchronous to each other. Each has its own tree inside the block. Port
 budgets count from the mean clock arrival at the block's registers, and the
-registers on port paths lie within 9.7 ps of that mean (sign-off's port
-skew in run R6, limit 58.8 ps).
+registers on port paths lie within 16.0 ps of that mean (sign-off's port
+skew in run R9, limit 58.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ clock pins.
      - ``BUFx4_ASAP7_75t_R``, 5 fF
 
 Seen from the clock edge at the block's own clock pin, the port paths need
-the following, without OCV derates (``make views`` in run R6).
+the following, without OCV derates (``make views`` in run R9).
 A negative setup time means that the input may change after the edge.
 
 .. list-table::
@@ -234,64 +234,64 @@ A negative setup time means that the input may change after the edge.
      - Earliest output (ps)
    * - SS
      - ``check0_*``
-     - 112.2
-     - 247.6
-     - 803.3
-     - 457.8
+     - 121.2
+     - 225.5
+     - 777.9
+     - 473.2
    * - SS
      - ``check1_*``
-     - 128.4
-     - 234.0
-     - 812.5
-     - 462.7
+     - 151.2
+     - 232.6
+     - 780.2
+     - 461.6
    * - SS
      - ``axi_*``
-     - -135.5
-     - 236.9
-     - 766.1
-     - 456.7
+     - -103.3
+     - 194.8
+     - 718.5
+     - 453.5
    * - SS
      - ``ring_in_*``
-     - 266.0
-     - 69.0
-     - 335.6
-     - 270.5
+     - 274.6
+     - 70.1
+     - 334.4
+     - 266.6
    * - SS
      - ``ring_out_*``
-     - 328.8
-     - 55.6
-     - 329.8
-     - 254.3
+     - 332.7
+     - 55.8
+     - 332.7
+     - 255.5
    * - FF
      - ``check0_*``
-     - 40.6
-     - 150.4
-     - 438.3
-     - 255.9
+     - 49.2
+     - 133.6
+     - 442.4
+     - 260.9
    * - FF
      - ``check1_*``
-     - 42.0
-     - 145.3
-     - 451.3
-     - 260.6
+     - 54.3
+     - 140.7
+     - 442.8
+     - 257.5
    * - FF
      - ``axi_*``
-     - -98.1
-     - 148.5
-     - 429.2
-     - 255.2
+     - -80.8
+     - 127.7
+     - 418.8
+     - 253.5
    * - FF
      - ``ring_in_*``
-     - 147.8
-     - 43.9
-     - 173.1
-     - 144.2
+     - 166.9
+     - 44.8
+     - 172.4
+     - 142.0
    * - FF
      - ``ring_out_*``
-     - 187.3
-     - 32.1
-     - 169.3
-     - 136.4
+     - 189.8
+     - 32.6
+     - 170.5
+     - 136.5
 
 Timing models
 -------------
@@ -319,13 +319,13 @@ follows from what the model leaves out. Its input checks reproduce the
 block's nominal timing exactly. An output arc adds the driver's delay into a
 lumped load to an arrival taken without load, so the extra delay of the
 SoC's load through the resistance of the block's own output wire is missing.
-The block's output wires carry up to 9.3 fF, and 5 ps is 0.4% of the core
-period. The check on run R6 fails at ``check0_req_ready``, whose arc is
-5.5 ps optimistic at TT and 6.0 ps at FF, because the buffer that drives
-the port stands 66 um from its pin. The other output arcs stay within the
-bound. The SoC must allow 6.0 ps on that output.
+In run R6 the block's output wires carried up to 9.3 fF, and 5 ps is 0.4% of the core
+period. The flow places the buffer that drives each output port at its pin, so
+that the block's output wires are short. Run R6, with one such buffer
+66 um from its pin, failed the check at ``check0_req_ready`` by 6.0 ps at
+FF. Run R9 passes it, with 0.6 ps at most.
 
-The largest differences of the check on run R6, model slack less block
+The largest differences of the check on run R9, model slack less block
 slack in ps over the three corners:
 
 .. list-table::
@@ -339,40 +339,40 @@ slack in ps over the three corners:
      - Input hold with OCV
      - Output hold
    * - ``check0_*``
-     - +6.0
+     - +0.4
      - 0.0
-     - +3.1
-     - +36.0
-     - +24.5
-     - +299.8
+     - +0.3
+     - +34.9
+     - +25.6
+     - +284.9
    * - ``check1_*``
-     - +3.1
+     - +0.4
      - 0.0
-     - +3.1
-     - +37.1
-     - +26.2
-     - +307.3
+     - +0.3
+     - +36.4
+     - +24.5
+     - +282.7
    * - ``axi_*``
-     - +3.4
+     - +0.6
      - 0.0
-     - +2.0
-     - +22.8
-     - +23.3
-     - +245.8
+     - +0.5
+     - +25.5
+     - +26.0
+     - +209.8
    * - ``ring_in_*``
      - +0.2
      - 0.0
      - 0.0
-     - +23.9
-     - +11.7
-     - +50.6
+     - +24.4
+     - +11.6
+     - +53.4
    * - ``ring_out_*``
-     - +1.6
+     - +0.4
      - 0.0
-     - +1.6
+     - +0.4
      - +26.9
-     - +11.0
-     - +23.4
+     - +10.9
+     - +23.6
 
 The last three columns are not bounded, and the SoC must allow for them. The
 arcs are nominal, because ``write_timing_model`` sets the OCV derates aside.
@@ -451,7 +451,7 @@ written in ``func``, do not have these arcs.
    * - Chains
      - Clock
      - Inputs and outputs
-     - Flip-flops each (run R6)
+     - Flip-flops each (run R9)
    * - 14
      - ``clk``
      - ``scan_in[13:0]``, ``scan_out[13:0]``

@@ -183,10 +183,30 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 34,995 (sign-off)
      - 5,866 (sign-off)
+   * - R8
+     - ``2baec21``, floorplan onward
+     - whole sign-off in the working build; ``rebuilt`` fails, since R6's views were still committed
+     - +85.4 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,410 (sign-off)
+     - 5,893 (sign-off)
+   * - R9
+     - ``f3d9efb`` (R8's views)
+     - full rebuild from an empty build folder, whole sign-off and release run, SIGNOFF PASS, every own check passes
+     - +85.4 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,410 (sign-off)
+     - 5,893 (sign-off)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
-R2-H2 repeats its hold stage with the list. The figures of R6 are in signoff.csv. R5's
+R2-H2 repeats its hold stage with the list. The figures of R9 are in signoff.csv. R5's
 equal R4's. C2 reworks the scan chains and stops at global routing. E1
 was judged by sign-off timing alone.
 
@@ -210,3 +230,4 @@ Records
    x1_input_hold
    t1_clock_plan
    r6_clock_plan
+   r8_release

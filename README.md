@@ -10,17 +10,14 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-Release 1.1 is a release candidate, not signed off. Run R7, a clean clone
-of commit `d654f1c` with an empty build folder, ran `make signoff
-NUM_CORES=8`: `SIGNOFF PASS` in both modes
-(`func` and `shift`) at every corner with 29 checks passed, with views
-equal to the committed ones and a final netlist equal to R6's, and
-`signoff run signoff/dac.toml --release` then passed with 30 checks
-([record of R6 and R7](runs/r6_clock_plan.rst)). One own check fails: the Liberty model's arc of
-`check0_req_ready` is 6.0 ps optimistic at FF against the 5 ps that the
-model check allows, so `make signoff` ends with an error. The open items
-are listed under Release 1.1 below and in `signoff/pending`. Release 1.0,
-commit `990238a`, stays the signed-off release.
+Release 1.1 is commit `f3d9efb`. Run R9 was a clean clone of it with an
+empty build folder. It ran `make signoff NUM_CORES=8`, which gave
+`SIGNOFF PASS` in both modes (`func` and `shift`) at every corner with
+29 checks passed and every own check passing. `signoff run
+signoff/dac.toml --release` then passed with 30 checks
+([record of R8 and R9](runs/r8_release.rst)). Release 1.0 is commit
+`990238a`, and it stays buildable as it is. The open items are listed under
+Release 1.1 below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -39,35 +36,36 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +40.4 ps, worst of both modes and every corner (R5: +43.6) | R6 |
-| Hold at SS, TT and FF | met | +4.6 ps worst (FF) (R5: +6.7) | R6 |
-| Clock slew at TT | at most 60 ps | 46.4 ps on registers, and every clock-gate and macro clock pin within 60 ps (clock report) | R6 |
-| Port skew of `clk` | at most 58.8 ps | 9.7 ps (R5: 31.9) | R6 |
-| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 59.3 ps, 364.0 ps (R5: 89.1, 421.1); 35.9 ps skew at FF | R6 |
-| Hold buffers (clock report) | at most 2,459 aimed at, half of the first routed runs' 4,918 | 2,504 (R5: 2,915) | R6 |
-| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R6 |
-| Static IR drop at the bumps | at most 3% per rail | 1.91% VDD, 2.14% VSS | R6 |
-| Power, workload at TT | reported | 80.5 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R6 |
+| Core clock, setup at SS | 850 MHz | +85.4 ps, worst of both modes and every corner (R5: +43.6) | R9 |
+| Hold at SS, TT and FF | met | +5.8 ps worst (FF) (R5: +6.7) | R9 |
+| Clock slew at TT | at most 60 ps | 45.6 ps on registers, and every clock-gate and macro clock pin within 60 ps (clock report) | R8 = R9 |
+| Port skew of `clk` | at most 58.8 ps | 16.0 ps (R5: 31.9) | R9 |
+| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 59.5 ps, 360.1 ps (R5: 89.1, 421.1); 33.6 ps skew at FF | R8 = R9 |
+| Hold buffers (clock report) | at most 2,459 aimed at, half of the first routed runs' 4,918 | 2,932 (R5: 2,915), missed | R8 = R9 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R9 |
+| Static IR drop at the bumps | at most 3% per rail | 1.91% VDD, 2.14% VSS | R9 |
+| Power, workload at TT | reported | 80.5 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R9 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R6 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R6 |
-| Gate-level bench | every run passes | every run passes on both netlists from every start | R6 |
-| Placed instances | about 50,000 | 34,995 (planned size corrected) | R6 |
-| SRAM macros | 19 | 19 | R6 |
-| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R6 |
-| Cells on the approved list | all | all | R6 |
-| SLVT share | at most 25% | 0.3% (99 cells) | R6 |
-| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R6 |
-| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R6 |
-| Data slew | at most 320 ps | 272.1 ps at SS | R6 |
-| Timing models against the routed block | within 5 ps in `func` | 6.0 ps on `check0_req_ready` at FF (fails) | R6 |
-| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed | R6 |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R9 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R9 |
+| Gate-level bench | every run passes | every run passes on both netlists from every start | R9 |
+| Placed instances | about 50,000 | 35,410 (planned size corrected) | R9 |
+| SRAM macros | 19 | 19 | R9 |
+| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R9 |
+| Cells on the approved list | all | all | R9 |
+| SLVT share | at most 25% | 0.3% (104 cells) | R9 |
+| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R9 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R9 |
+| Data slew | at most 320 ps | 258.8 ps at SS | R9 |
+| Timing models against the routed block | within 5 ps in `func` | 0.6 ps at most (AXI outputs at FF) | R9 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed; release run 30 | R9 |
 
-Figures marked R6 come from `make signoff NUM_CORES=8` in the working build
-on commit `d654f1c` (record of R6 and R7), and R7 repeats them to the last
-digit from a clean clone. Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures
-of the last whole run in [runs/signoff.csv](runs/signoff.csv).
+Figures marked R9 come from `make signoff NUM_CORES=8` on a clean clone of
+commit `f3d9efb` (record of R8 and R9). R8, the same flow in the working
+build, gave the same netlist and figures. The clock report figures are R8's.
+Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
+last whole run in [runs/signoff.csv](runs/signoff.csv).
 
 ## Build and test
 
@@ -110,17 +108,19 @@ and what each leaves out are described in the integration notes (Views).
 | Approved cell list and its script | `make place` | `build/dac/cells/approved.txt`, `scripts/cell_list.tcl` |
 | Run records | | `runs/` |
 
-The committed LEF and Liberty files were written from R6, and sign-off's
-`rebuilt` check found them equal to the views of R6. The Liberty models carry
+The committed LEF and Liberty files were written from R8, and sign-off's
+`rebuilt` check found them equal to the views that R9 rebuilt. The Liberty models carry
 only late clock-to-output times and no derates, so the integration notes
 give the earliest output times and the margins to keep at the SoC.
 
 ## Release 1.1
 
-Release 1.1 is the candidate on commit `d654f1c`, with the views and
-sign-off figures of R6 committed in `e1b7d1d` and `409c87d`. It changes the
-layout and not the function: the RTL, `design.json` and the bench are
-release 1.0's. The outline and the sides of every pin are unchanged.
+Release 1.1 is commit `f3d9efb`, whose clean rebuild R9 gave `SIGNOFF PASS`
+in the sign-off run and in the release run, with every own check passing
+(record of R8 and R9). Its sign-off figures are committed in `f815c46`. It
+changes the layout and not the function: the RTL, `design.json` and the
+bench are release 1.0's. The outline and the sides of every pin are
+unchanged.
 
 Changed against 1.0:
 
@@ -132,42 +132,39 @@ Changed against 1.0:
   change (integration notes, Outline and pins). Over the macros, X1's hold
   stage could not route a new buffer of `ring_in_data[5]` through the
   ring nets' corridor.
-- The clock tree follows the plan of the specification (Clock tree),
-  chosen at global route among thirteen variants
+- The clock tree follows the plan of the specification (Clock tree). It
+  was chosen at global route among thirteen variants
   ([record of T1](runs/t1_clock_plan.rst)). At SS the register skew of
-  `clk` fell from 89.1 to 59.3 ps and the mean insertion from 421.1 to
-  364.0 ps, and port skew from 31.9 to 9.7 ps.
-- The hold stage repairs to 4 ps of margin instead of 8 and keeps a free
-  site beside each new cell. Hold buffers fell from 2,915 to 2,504.
+  `clk` fell from 89.1 to 59.5 ps, the mean insertion from 421.1 to
+  360.1 ps, and port skew from 31.9 to 16.0 ps.
+- Each output port's buffer stands at its pin. The Liberty models then
+  match the routed block within 0.6 ps in `func`, where R6's model of
+  `check0_req_ready` was 6.0 ps optimistic. Setup at SS went from +43.6 to
+  +85.4 ps.
+- The hold stage repairs to 4 ps of margin instead of 8, and keeps a free
+  site beside each new cell.
 - The clock-arrival procedure is one file that the tree scripts and the
   clock report read.
 
 Open in 1.1:
 
-- The model check fails on `check0_req_ready`: the Liberty model's arc is
-  5.5 ps optimistic at TT and 6.0 ps at FF against the 5 ps allowed (4.8 ps
-  at SS). The port's driver is a `BUFx6f` that placement repair put 66 um
-  from the pin, where X1's output buffer stood at the pin. The integration
-  notes give the figure to the SoC.
-- Hold buffers are 2,504 against the 2,459 aimed at (49% fewer than the
-  first routed runs, against half). 1,103 of them are on input ports,
-  whose budget counts from a register on the gate tree that shares no
-  clock path with the input registers, so the 5% derates act on the whole
-  insertion.
-- 19 hold buffers sit on macro inputs (none in 1.0), with the macro clock
-  lead of review finding R12 at 27.0 to 44.6 ps at FF.
-- On X1's own routed database, with the ring pins over the macros, the
-  hold stage still ends at 22 violations. The halo widening of the hold
-  stage did not clear a case in any run. Its access-point step cleared
-  its case in X1 and in R6.
+- Hold buffers are 2,932, against the 2,459 aimed at and R5's 2,915, and
+  cell area rose from 5,861.9 to 5,893.4 um2. Most of the rise is on
+  `axi_rdata`. The tree stage finds the port budgets' reference register
+  before its leaf and gate steps move it, and the flow keeps a 10 ps hold
+  margin that left 5.8 ps after extraction. Reading the constraints again
+  after those steps gave 2,794 buffers at global route in an experiment.
+  That change has not been through a full rebuild, so it is not in 1.1.
+- The hold stage had nothing to repair in R8 and R9. Its widening step has
+  not been shown to clear a case, and the current stage has not been run
+  on X1's own routed database, where it once ended at 22 violations.
 - Power and IR drop rest on the SRAM macros' typical-only views and are
   estimates. The Liberty models carry only the late clock-to-output and no
   derates (integration notes, Timing models).
 - Known weaknesses: the delay-buffer insertion is written twice in the
-  clock-gate script (gates and early registers); repeated code in the scan
-  stitching and the LEF scripts; control mutant 91 survives as an
+  clock-gate script (gates and early registers). The scan stitching and
+  the LEF scripts repeat code. Control mutant 91 survives as an
   equivalent mutant.
-
 
 ## Release 1.0
 
