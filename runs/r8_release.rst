@@ -191,7 +191,6 @@ What failed or went unchecked
 - The hold stage had nothing to repair, so neither its widening step nor
   its access-point step ran. A case that the widening clears is still to
   be shown.
-- The hold stage has not yet been run on X1's own routed database with the
-  current flow. X1 was rebuilt from ``6bd6ecf`` to its routed stage in this
-  session for that purpose, but the stage did not run.
+- On X1's own routed database the hold stage of release 1.1 routed clean
+  (record of X1). The widening step did not run there either.
 - R9's detailed route shared the machine with other runs.

@@ -137,7 +137,31 @@ The floorplan moves the ring pins over the logic east of the macro row
 and the test ports over the row's last pin channel (commit ``44640f0``,
 review finding F1), so no ring net crosses a macro and the input and hold
 buffers of ``ring_in_*`` stand below their pins. The hold stage of release
-1.1 (runs R6 and R7, with a hold margin of 4 ps) routed clean. On X1's own database the hold stage
-still ends at these 22 violations, because the pins that cause them are
-part of that database, and this is listed as open. X1's views, whole
-sign-off and own checks were not run.
+1.1 (runs R6 and R7, with a hold margin of 4 ps) routed clean. X1's views, whole sign-off and own checks were not run.
+
+Hold stage of release 1.1 on X1's database
+------------------------------------------
+
+X1 was rebuilt to GDS from a clean clone of ``6bd6ecf`` at 4 threads. It
+gave the same detailed route pass by pass (13,040, 1,606, 855, 53, 0).
+Then the hold stage of release 1.1 ran on it, with ``flow/scripts/eco.tcl``
+of ``6098134`` (as in ``f3d9efb``), a margin of 4 ps and 6 threads. The
+stage added one buffer, on a scan shift path in pipe 0. The router found
+no access point on a scan-enable pin of a pipe 1 register, so the
+access-point step added that pin's net, and the second attempt routed
+clean.
+
+.. code-block:: text
+
+   eco: fast setup 279.6 hold 3.3
+   eco: 1 cells added, 1 cells new or moved, 2 nets touched
+   eco: no access point on pins of net5401, their nets are added
+   eco: route attempt 2 on 3 nets, violations by pass 31 7 0
+   eco: route took 1812 s in 2 attempts
+
+The stage therefore ends with no router violation on the design that X1's
+own stage could not finish. The reason is that a margin of 4 ps needs no
+new buffer on the ring nets. The corridor over the macros was not routed
+again, and only the pin move removes it. The widening step did not run
+here either. The stage's report and GDS were still being written when this
+record was made.

@@ -155,9 +155,11 @@ Open in 1.1:
   margin that left 5.8 ps after extraction. Reading the constraints again
   after those steps gave 2,794 buffers at global route in an experiment.
   That change has not been through a full rebuild, so it is not in 1.1.
-- The hold stage had nothing to repair in R8 and R9. Its widening step has
-  not been shown to clear a case, and the current stage has not been run
-  on X1's own routed database, where it once ended at 22 violations.
+- The hold stage had nothing to repair in R8 and R9, and its widening step
+  has not been shown to clear a case. On X1's own routed database, where
+  X1's stage ended at 22 violations, the stage of 1.1 added one buffer and
+  routed clean in two attempts (record of X1). It needed no buffer on the
+  ring nets, so the corridor over the macros was not routed again.
 - Power and IR drop rest on the SRAM macros' typical-only views and are
   estimates. The Liberty models carry only the late clock-to-output and no
   derates (integration notes, Timing models).
