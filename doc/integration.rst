@@ -220,7 +220,8 @@ clock pins.
      - ``BUFx4_ASAP7_75t_R``, 5 fF
 
 Seen from the clock edge at the block's own clock pin, the port paths need
-the following, without OCV derates (``make views`` in run R9).
+the following, with the OCV derates (the model check of ``make views`` in
+run M1).
 A negative setup time means that the input may change after the edge.
 
 .. list-table::
@@ -234,252 +235,288 @@ A negative setup time means that the input may change after the edge.
      - Earliest output (ps)
    * - SS
      - ``check0_*``
-     - 121.2
-     - 225.5
-     - 777.9
-     - 473.2
+     - 156.2
+     - 246.6
+     - 816.8
+     - 449.6
    * - SS
      - ``check1_*``
-     - 151.2
-     - 232.6
-     - 780.2
-     - 461.6
+     - 187.6
+     - 252.8
+     - 819.2
+     - 438.6
    * - SS
      - ``axi_*``
-     - -103.3
-     - 194.8
-     - 718.5
-     - 453.5
+     - -78.1
+     - 218.6
+     - 754.5
+     - 430.8
    * - SS
      - ``ring_in_*``
-     - 274.6
-     - 70.1
-     - 334.4
-     - 266.6
+     - 298.9
+     - 80.5
+     - 351.1
+     - 253.2
    * - SS
      - ``ring_out_*``
-     - 332.7
-     - 55.8
-     - 332.7
-     - 255.5
+     - 359.6
+     - 66.7
+     - 349.3
+     - 242.7
    * - FF
      - ``check0_*``
-     - 49.2
-     - 133.6
-     - 442.4
-     - 260.9
+     - 68.5
+     - 146.4
+     - 464.5
+     - 247.9
    * - FF
      - ``check1_*``
-     - 54.3
-     - 140.7
-     - 442.8
-     - 257.5
+     - 74.2
+     - 152.0
+     - 465.0
+     - 244.7
    * - FF
      - ``axi_*``
-     - -80.8
-     - 127.7
-     - 418.8
-     - 253.5
+     - -67.2
+     - 141.0
+     - 439.7
+     - 240.8
    * - FF
      - ``ring_in_*``
-     - 166.9
-     - 44.8
-     - 172.4
-     - 142.0
+     - 181.5
+     - 50.4
+     - 181.0
+     - 134.9
    * - FF
      - ``ring_out_*``
-     - 189.8
-     - 32.6
-     - 170.5
-     - 136.5
+     - 205.5
+     - 38.8
+     - 179.0
+     - 129.6
 
 Timing models
 -------------
 
-The Liberty models give the port timing of the routed block with its
-extracted parasitics at SS, TT and FF. Each is written by OpenROAD's
-``write_timing_model`` in a session with that corner alone, because with
-several corners loaded the fast model gets the slow clock-to-output. The
-constraints are those of the ``func`` mode without ``set_driving_cell``,
-which the tool would count into every arc, and without ``set_load``. The tool
-sets the port loads aside only after the parasitics have been annotated with
-them, so the output arcs count the load twice if the timing was updated with
-the loads before the model is written (up to 16 ps at 5 fF and 28 ps at
-10 fF at SS on the database of run R5). No port path passes an SRAM macro,
-so the models do not rest on the macros' typical-only views.
-
-``make views`` times every check, AXI and ring port of each model in a
-wrapper that holds the block as its one cell, and the routed block itself
-with the same plain constraints, at each corner in both modes. The check
-fails when a difference of setup or hold slack in ``func`` exceeds 5 ps
-either way, or when the model is more than 5 ps optimistic in ``shift``. In
-``shift`` the block loses the paths behind its reset bypass and clock gates,
-so a model written in ``func`` can only be pessimistic there. The bound
-follows from what the model leaves out. Its input checks reproduce the
-block's nominal timing exactly. An output arc adds the driver's delay into a
-lumped load to an arrival taken without load, so the extra delay of the
-SoC's load through the resistance of the block's own output wire is missing.
-In run R6 the block's output wires carried up to 9.3 fF, and 5 ps is 0.4% of the core
-period. The flow places the buffer that drives each output port at its pin, so
-that the block's output wires are short. Run R6, with one such buffer
-66 um from its pin, failed the check at ``check0_req_ready`` by 6.0 ps at
-FF. Run R9 passes it, with 0.6 ps at most.
-
-The largest differences of the check on run R9, model slack less block
-slack in ps over the three corners:
+Each mode has its own models at SS, TT and FF, and each model is a pair of
+libraries: an early one, read with ``read_liberty -min``, and a late one,
+read with ``read_liberty -max``. Both hold the cell ``dac`` with the same
+pins and arcs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Setup, ``func``
-     - Hold, ``func``
-     - Optimism, ``shift``
-     - Input setup with OCV
-     - Input hold with OCV
-     - Output hold
-   * - ``check0_*``
-     - +0.4
-     - 0.0
-     - +0.3
-     - +34.9
-     - +25.6
-     - +284.9
-   * - ``check1_*``
-     - +0.4
-     - 0.0
-     - +0.3
-     - +36.4
-     - +24.5
-     - +282.7
-   * - ``axi_*``
-     - +0.6
-     - 0.0
-     - +0.5
-     - +25.5
-     - +26.0
-     - +209.8
-   * - ``ring_in_*``
-     - +0.2
-     - 0.0
-     - 0.0
-     - +24.4
-     - +11.6
-     - +53.4
-   * - ``ring_out_*``
-     - +0.4
-     - 0.0
-     - +0.4
-     - +26.9
-     - +10.9
-     - +23.6
+   * - Mode
+     - Corner
+     - Early, ``read_liberty -min``
+     - Late, ``read_liberty -max``
+   * - ``func``
+     - SS, TT, FF
+     - ``views/dac_func_ss_early.lib``, ``_tt_``, ``_ff_``
+     - ``views/dac_func_ss_late.lib``, ``_tt_``, ``_ff_``
+   * - ``shift``
+     - SS, TT, FF
+     - ``views/dac_shift_ss_early.lib``, ``_tt_``, ``_ff_``
+     - ``views/dac_shift_ss_late.lib``, ``_tt_``, ``_ff_``
 
-The last three columns are not bounded, and the SoC must allow for them. The
-arcs are nominal, because ``write_timing_model`` sets the OCV derates aside.
-The SoC's own 5% derates then scale the clock-to-output arcs as they scale
-the block's paths, but they do not reach the setup and hold checks of the
-inputs, which come out up to 37.1 ps (setup) and 26.2 ps (hold) optimistic
-at SS, and less at TT and FF. Paths into the block need that much margin in
-the SoC's timing of the model, or flat timing. The models also give only the
-late clock-to-output, so the SoC's hold checks on paths from the block's
-outputs must use the earliest output times of the table above, with the
-SoC's early derate, or flat timing. The largest gap is on the ready and
-valid outputs, whose reset gating gives them a short path.
+The ``func`` models go with the SoC's functional constraints, where
+``scan_en`` and ``test_mode`` are 0. The ``shift`` models go with its scan
+shift constraints, where both are 1: they hold the chains' ports
+(``scan_in*`` and ``scan_out*`` against the clock of their chain) and the
+reset bypass, which makes ``rst_n`` an input-to-output arc to
+``check0_req_ready``, ``check1_req_ready``, ``check0_rsp_valid``,
+``check1_rsp_valid``, ``axi_arvalid`` and ``axi_rready``, and ``ring_rst_n``
+one to ``ring_in_ready`` and ``ring_out_valid``. The ``func`` models have no
+such arcs, because in ``func`` no input reaches an output without a
+register.
 
-Resets
-------
+Reading the models
+~~~~~~~~~~~~~~~~~~
 
-Each clock must run while its reset is asserted, because every flip-flop has
-a synchronous reset and each reset port passes a two-flop synchronizer. A
-reset takes effect two or three cycles after the port changes, on assertion
-and release, and ``axi_arvalid`` falls one cycle earlier. What a reset of one domain alone does at the ports is given in
-the interface document (Resets). The SoC must provide the following.
+For the instance ``u_dac`` of the block at SS in ``func``:
 
-The AXI port belongs to the core reset domain, and the fabric's end of the
-link must be reset with ``rst_n``. AXI4 then requires ``rst_n`` to rise
-synchronously to ``clk``. After ``rst_n`` rises, ``req_ready`` stays
-low for about 270 cycles while the caches are cleared, and software must write
-the level-0 entries again. Checks in flight at a core reset are dropped without
-an answer, so the bridge must not wait for them.
+.. code-block:: tcl
 
-The shortest core reset is one cycle of ``clk``. ``rst_n`` must be sampled low
-at one rising edge of ``clk`` at least, and every longer reset is handled in
-the same way. A pulse that no rising edge samples low is not seen by the
-block, while a fabric with an asynchronous reset may still act on it, so such
-a pulse must not occur. The read channel at each edge of a reset is given in
-the interface document (Resets).
+   read_liberty -max views/dac_func_ss_late.lib
+   read_liberty -min views/dac_func_ss_early.lib
+   # the SoC's own OCV derates on its cells and nets, then none on the block
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_dac]
+   set_timing_derate -late 1.0 -cell_delay [get_cells u_dac]
+   set_timing_derate -early 1.0 -cell_check [get_cells u_dac]
+   set_timing_derate -late 1.0 -cell_check [get_cells u_dac]
 
-A ring reset alone leaves the core running. The node forwards nothing while
-``ring_rst_n`` is low and loses the answers to requests that it had taken, so
-the ring root must not wait for them. Checks go on while the core can store
-their fault records. A core reset alone leaves the ring
-running, and the node answers every request addressed to it with ``ERROR``
-until the core is out of reset.
+The arcs already hold the OCV derates of the block's constraints (5% on
+cells and nets, 10% on the SRAM macros), so a derate on the instance would
+count OCV twice. The SoC's derates still apply to its own wires into and out
+of the block. The SoC times the block's clock pins with its own tree and
+slew: every arc counts from the clock edge at ``clk`` or ``ring_clk``.
 
-Ring
-----
+How they are made
+~~~~~~~~~~~~~~~~~
 
-``ring_id`` is the node number of the copy on the register ring. The four
-copies must have different numbers. The input is tied at the SoC level and
-must not change while the ring is out of reset, because it crosses into the
-core as a static signal without a synchronizer. The ring root must take every
-packet that reaches it without waiting for anything else, or the ring can
-deadlock.
+``make views`` writes each pair in a session with that corner and mode
+alone, because with several corners loaded the fast model gets the slow
+clock-to-output. The session (``flow/scripts/views_timing.tcl``) times the
+routed block with its extracted parasitics under the port constraints of
+the models (``flow/scripts/port_constraints.tcl``): each clock at its own
+pin with a sharp edge, at 1176 ps and 5 ns in ``func`` and 10 ns in
+``shift``; zero input and output delay at every data pin against one clock
+at a time; the OCV derates of the block's constraints; the mode's values of
+``scan_en`` and ``test_mode``; and, as in the block's constraints, no hold
+relation for ``rst_n``, ``ring_rst_n`` and ``ring_id``. From that timing it
+takes, for every arc:
 
-Software
---------
+- setup, from late data against the early capture clock: the period less
+  the worst setup slack of the pin, with input edges of 0, 20, 40 and 80 ps
+  at the pin, in a table by the constrained pin's transition;
+- hold, from early data against the late capture clock: the worst hold
+  slack of the pin with its sign turned, by the same input edges;
+- the earliest (early library) and the latest (late library) clock-to-output
+  of every output from the clock edge at the clock pin, with the slew at the
+  pin, at loads of 1, 2, 5, 10, 20, 50, 100 and 200 fF on that output. The
+  parasitics are read again at each load, since the timer keeps each net's
+  reduced parasitics from their first use, so that a new load on a port
+  moves its timing only in part (1.7 ps short on ``axi_arsize[2]`` at SS);
+- the input-to-output delays of the reset bypass, path by path, in the same
+  way;
+- the clock tree paths: the earliest arrival at any register or macro clock
+  pin with the early derate (``min_clock_tree_path``) and the latest with the
+  late derate (``max_clock_tree_path``).
 
-After a core reset, software writes ``DT_BASE``, the level-0 entries and
-``CTRL.enable`` before the bridge sends DMA. Until ``enable`` is set every check
-is denied with ``DISABLED``. After changing a table in memory, software writes
-the matching invalidate and waits for its ``WRITE_ACK``. To be sure that no
-check still in flight used the old table, it then writes ``FENCE`` and waits
-for ``FENCE_DONE``.
+``write_timing_model`` in the same session gives the pins, buses and input
+capacitances. ``flow/scripts/views_liberty.py`` keeps those, drops the
+tool's nominal arcs and writes the arcs above. It stops when an arc of the
+tool's model has no figure, and when the tool's nominal setup and hold
+differ by more than 0.5 ps from the session's own nominal figures. Output
+pins carry no capacitance, since the tables count from the SoC's load at the
+pin and hold the block's own output wire.
 
-Test
-----
+The kit's clock gates pass a clock edge only while ``ENA`` or ``SE`` is
+known to be 1, and the timer reads a constant 1 on ``SE`` (the ``test_mode``
+tree in ``shift``) as no edge at all, which would leave the gated registers
+of the chains untimed. The sessions therefore read a run-time copy of the
+kit's sequential Liberty in the build folder without that one condition on
+the gates' clock arc, as sign-off's timing does.
 
-``scan_en`` and ``test_mode`` must be held low in functional use. In the
-``shift`` mode both are high and both clocks run at 10 ns. With ``test_mode``
-high the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n``
-reach the ready and valid outputs through logic alone. The Liberty models,
-written in ``func``, do not have these arcs.
+What they leave out
+~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+Sizes from run M1, on the routed database of release 1.1.
 
-   * - Chains
-     - Clock
-     - Inputs and outputs
-     - Flip-flops each (run R9)
-   * - 14
-     - ``clk``
-     - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - 559 to 568
-   * - 2
-     - ``ring_clk``
-     - ``scan_in[15:14]``, ``scan_out[15:14]``
-     - 294 and 300
+- Loads between the points of a table: the tables are exact at their loads
+  and linear between them. From the bend of the tables, the error between
+  points reaches about 1.7 ps between 2 and 10 fF, 3.0 ps between 5 and
+  20 fF and 5.1 ps between 10 and 50 fF, all at ``scan_out[7]`` at SS, whose
+  driver is the weakest; less at TT and FF.
+- Input edges beyond 80 ps, where the constraint tables are extrapolated.
+- The clock pin's edge: every arc counts from a sharp clock edge at
+  ``clk`` or ``ring_clk``. A 40 ps edge there makes the tree later by up to
+  12.3 ps on ``clk`` and 13.7 ps on ``ring_clk`` at SS (10.2 and 12.1 at TT,
+  7.5 and 9.1 at FF), which moves the clock-to-output arcs later and the
+  setup and hold constraints by the same amount.
+- Crosstalk: no tool here analyses it. The block's timing and the models
+  count coupling capacitance to ground once. Left out altogether, the port
+  slacks at SS in ``func`` move by up to 86.1 ps (latest outputs of
+  ``check1_*``), 39.4 ps on input setup (``ring_out_*``) and 29.3 ps on input
+  hold (``scan_in*``) (``make views``, target ``model-crosstalk``). That is
+  the most that neighbours switching with a path's own edges could gain, and
+  neighbours switching against them could cost about as much again, which
+  the timer here can't compute: its coupling factor takes only 0 or 1, and
+  0.5 to 3.0 all gave the figures of 1 at ``check0_req_ready``.
+- The SRAM macros' typical-only views: no port path passes an SRAM macro in
+  either mode at any corner, so no arc rests on them.
 
-Each ``scan_out`` shows its ``scan_in`` after the chain's length, with no
-inversion. The chains need no lockup latch because no chain mixes clocks.
+The model check
+~~~~~~~~~~~~~~~
 
-Cell list
----------
+``make views`` times every data port of each pair of models in a wrapper
+that holds the model as its one cell, read as above with the derates of the
+port constraints on the wrapper, and times the routed block itself with the
+same port constraints, at each corner in both modes
+(``scripts/port_timing.tcl``, ``scripts/check_timing_model.py``). Inputs are
+timed with a sharp edge and with a 40 ps edge at the pin. The check fails
+when, at any port, the model's setup or hold slack is more than 5 ps above
+the block's in any mode, or more than 5 ps below it in ``func``, and when a
+port is timed on one side only. A missing table, port or report line stops
+it as an error. Its bad case writes models with an early output arc 10 ps
+later (``check0_req_ready``), an input hold 10 ps smaller (``axi_rvalid``),
+an input setup 10 ps smaller (``check0_req_valid``), a late output arc 10 ps
+earlier (``axi_rready``) and the ``shift`` arc of ``scan_out[0]`` removed,
+and needs each to fail at every corner.
 
-The approved cell list is built from the kit's Liberty files by
-``scripts/cell_list.tcl``. The flow runs it on first use. To run it alone:
+The largest differences of the check in run M1, model slack less block
+slack in ps, by size, for each port group, mode and corner (``-``: no such
+arc), as the check prints them:
 
 .. code-block:: text
 
-   tclsh scripts/cell_list.tcl $FLOW_HOME/platforms/asap7/lib/NLDM build/dac/cells
+   corner mode  group         in_setup     in_hold in_setup_40  in_hold_40   out_setup    out_hold ports
+   SS     func  check0_          +0.00       -0.01       +0.00       -0.01       -0.01       +0.00   101
+   SS     func  check1_          +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   101
+   SS     func  axi_             +0.00       -0.01       -0.01       +0.00       -0.01       +0.00   185
+   SS     func  ring_in_         +0.00       +0.00       +0.00       -0.01       +0.00       +0.00    53
+   SS     func  ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   SS     func  ring_id          +0.00           -       +0.00           -           -           -     4
+   SS     func  ring_rst_n       +0.00           -       +0.00           -           -           -     1
+   SS     func  rst_n            +0.00           -       +0.00           -           -           -     1
+   SS     func  scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
+   SS     func  scan_out             -           -           -           -       +0.00       +0.00    16
+   SS     shift check0_          +0.00       -0.01       +0.00       -0.01       +0.00       +0.00   101
+   SS     shift check1_          +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   101
+   SS     shift axi_             +0.00       -0.01       +0.00       +0.00       +0.00       +0.00   185
+   SS     shift ring_in_         +0.00       +0.00       +0.00       -0.01       +0.00       +0.00    53
+   SS     shift ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   SS     shift ring_id          +0.00           -       +0.00           -           -           -     4
+   SS     shift ring_rst_n       +0.00           -       +0.00           -           -           -     1
+   SS     shift rst_n            +0.00           -       +0.00           -           -           -     1
+   SS     shift scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
+   SS     shift scan_out             -           -           -           -       +0.00       +0.00    16
+   TT     func  check0_          +0.00       -0.01       +0.00       +0.00       +0.00       +0.00   101
+   TT     func  check1_          -0.01       -0.01       +0.00       -0.01       +0.00       +0.00   101
+   TT     func  axi_             +0.00       +0.01       +0.00       +0.00       +0.00       +0.00   185
+   TT     func  ring_in_         +0.00       +0.00       +0.00       -0.01       +0.00       +0.00    53
+   TT     func  ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   TT     func  ring_id          +0.00           -       +0.00           -           -           -     4
+   TT     func  ring_rst_n       +0.00           -       +0.00           -           -           -     1
+   TT     func  rst_n            +0.00           -       +0.00           -           -           -     1
+   TT     func  scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
+   TT     func  scan_out             -           -           -           -       +0.00       +0.00    16
+   TT     shift check0_          +0.00       -0.01       +0.00       +0.00       +0.00       +0.00   101
+   TT     shift check1_          +0.00       -0.01       +0.00       -0.01       +0.00       +0.00   101
+   TT     shift axi_             +0.00       +0.01       +0.00       +0.00       +0.00       +0.00   185
+   TT     shift ring_in_         +0.00       +0.00       +0.00       -0.01       +0.00       +0.00    53
+   TT     shift ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   TT     shift ring_id          +0.00           -       +0.00           -           -           -     4
+   TT     shift ring_rst_n       +0.00           -       +0.00           -           -           -     1
+   TT     shift rst_n            +0.00           -       +0.00           -           -           -     1
+   TT     shift scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
+   TT     shift scan_out             -           -           -           -       +0.00       +0.00    16
+   FF     func  check0_          -0.01       +0.00       +0.00       -0.01       +0.00       +0.00   101
+   FF     func  check1_          +0.00       +0.01       +0.00       +0.00       +0.00       +0.00   101
+   FF     func  axi_             -0.01       +0.00       +0.00       +0.00       +0.00       +0.00   185
+   FF     func  ring_in_         +0.00       -0.01       +0.00       +0.00       +0.00       +0.00    53
+   FF     func  ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   FF     func  ring_id          +0.00           -       +0.00           -           -           -     4
+   FF     func  ring_rst_n       +0.00           -       +0.00           -           -           -     1
+   FF     func  rst_n            +0.00           -       +0.00           -           -           -     1
+   FF     func  scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
+   FF     func  scan_out             -           -           -           -       +0.00       +0.00    16
+   FF     shift check0_          +0.00       +0.00       +0.00       -0.01       +0.00       +0.00   101
+   FF     shift check1_          +0.00       +0.01       +0.00       +0.00       +0.00       +0.00   101
+   FF     shift axi_             +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   185
+   FF     shift ring_in_         +0.00       -0.01       +0.00       +0.00       +0.00       +0.00    53
+   FF     shift ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   FF     shift ring_id          +0.00           -       +0.00           -           -           -     4
+   FF     shift ring_rst_n       +0.00           -       +0.00           -           -           -     1
+   FF     shift rst_n            +0.00           -       +0.00           -           -           -     1
+   FF     shift scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
+   FF     shift scan_out             -           -           -           -       +0.00       +0.00    16
 
-It writes ``approved.txt`` (one cell a line), ``dont_use.txt`` (the kit's
-other cells) and ``removed.txt`` (each removed cell with its reason) into the
-folder named, and stops with an error if a cell's views disagree between
-files or corners. ``tclsh scripts/check_netlist.tcl NETLIST
-build/dac/cells/approved.txt`` holds a netlist to the list and reports its
-SLVT share.
+The models repeat the block's own timing under these constraints to 0.01 ps,
+the rounding of the figures. So the check shows that every arc is there and
+is read as the notes prescribe. It does not time the block with a second
+timer, it times loads and input edges only at points of the tables (5 and
+10 fF, 0 and 40 ps), and it does not judge the clock tree paths, which the
+timer does not use in a wrapper.
 
 Views
 -----
@@ -512,10 +549,11 @@ compares them with the ones just built. After a change of the layout,
    * - LEF abstract
      - ``views/dac.lef``
      - Cut and implant layers, antenna figures (the kit has no antenna rules)
-   * - Liberty, SS, TT and FF
-     - ``views/dac_ss.lib``, ``views/dac_tt.lib``, ``views/dac_ff.lib``
-     - Internal paths, OCV derates, early clock-to-output, the effect of
-       input slew on the input checks, the ``shift`` mode's arcs, power
+   * - Liberty, early and late, ``func`` and ``shift``, SS, TT and FF
+     - ``views/dac_func_ss_early.lib`` and the eleven others (Timing
+       models)
+     - Internal paths, power, crosstalk, the clock pin's edge (Timing
+       models)
    * - SPEF at SS, TT and FF
      - ``build/views/dac_SS.spef``, ``dac_TT.spef``, ``dac_FF.spef``
      - Nothing. The kit has one set of extraction rules, so the three are
@@ -525,9 +563,6 @@ compares them with the ones just built. After a change of the layout,
      - Nothing of the block's own constraints. Port budgets name a register
        near the mean clock arrival as reference pin, which in a flat top needs
        the instance's path.
-   * - Constraints of the timing models
-     - ``build/views/dac_model.sdc``
-     - Drivers and loads
    * - Cell list
      - ``build/dac/cells/approved.txt``
      -

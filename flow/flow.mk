@@ -70,8 +70,10 @@ define restart-if-changed
 endef
 
 DAC_CTS_SCRIPTS = clock_tree.tcl clock_wire.tcl clock_arrival.tcl clock_trunk.tcl clock_gates.tcl macro_clock.tcl clock_leaves.tcl clock_repair.tcl scan_stitch.tcl
+# The scripts of the hand-off views read the routed database only.
+DAC_VIEWS_SCRIPTS = views_layout.tcl views_sdc.tcl views_timing.tcl port_constraints.tcl
 DAC_FLOORPLAN_INPUTS = $(FLOW_MK_DIR)/outline.mk $(wildcard $(FLOW_MK_DIR)/synthesis.mk) \
-	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) route_image.tcl bump_sources.tcl eco.tcl), \
+	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) $(DAC_VIEWS_SCRIPTS) route_image.tcl bump_sources.tcl eco.tcl), \
 		$(wildcard $(FLOW_MK_DIR)/scripts/*.tcl))
 DAC_CTS_INPUTS = $(FLOW_MK_DIR)/sdc/dac.sdc $(wildcard $(addprefix $(FLOW_MK_DIR)/scripts/,$(DAC_CTS_SCRIPTS)))
 

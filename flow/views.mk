@@ -7,17 +7,21 @@ VIEWS_ODB = $(DAC_BUILD)/6_final.odb
 VIEWS_SPEF = $(firstword $(wildcard $(DAC_ECO_RESULTS)/6_final.spef) $(DAC_RESULTS)/6_final.spef)
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
-VIEWS_COMMITTED = dac.lef dac_ss.lib dac_tt.lib dac_ff.lib
+# an early and a late Liberty model for each mode and corner
+VIEWS_LIBS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,ss tt ff,$(foreach role,early late,dac_$(mode)_$(corner)_$(role).lib)))
+VIEWS_COMMITTED = dac.lef $(VIEWS_LIBS)
+VIEWS_MODEL_WORK = $(VIEWS_DIR)/model_work
 MODEL_CHECK_DIR = $(VIEWS_DIR)/model_check
 
-# The models' nominal port timing may differ from the block's by 5 ps, for
-# the reason that the integration notes give.
+# The models' port timing, OCV included, may differ from the block's by 5 ps,
+# 0.4% of the core period; the integration notes give what the models leave
+# out.
 MODEL_CHECK_BOUND_PS = 5.0
 
 .PHONY: views views-layout views-sdc views-timing views-spef views-update \
-	lef-check lef-check-bad model-check model-check-bad
+	lef-check lef-check-bad model-check model-check-bad model-crosstalk
 
-views: views-layout views-sdc views-timing views-spef lef-check lef-check-bad model-check model-check-bad
+views: views-layout views-sdc views-timing views-spef lef-check lef-check-bad model-check model-check-bad model-crosstalk
 
 # GDS, netlists and the abstract
 views-layout:
@@ -27,10 +31,7 @@ views-layout:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/views_layout.tcl RUN_LOG_NAME_STEM=views_layout \
 		VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_DIR)/dac.lef VIEWS_NETLIST=$(VIEWS_DIR)/dac_pg.v
 
-# Constraints of each mode, and those of the timing models: func without
-# drivers and loads. write_timing_model counts a driving cell into every
-# arc, and sets the loads aside only after the parasitics have been
-# annotated with them, so that output arcs would count the load twice.
+# Constraints of each mode
 views-sdc:
 	@mkdir -p $(VIEWS_DIR)
 	for mode in $(VIEWS_MODES); do \
@@ -38,18 +39,33 @@ views-sdc:
 			VIEWS_MODE=$$mode VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
 			VIEWS_SOURCE_SDC=$(FLOW_MK_DIR)/sdc/dac.sdc VIEWS_SDC=$(VIEWS_DIR)/dac_$$mode.sdc || exit 1; \
 	done
-	grep -q '^set_driving_cell ' $(VIEWS_DIR)/dac_func.sdc
-	grep -q '^set_load ' $(VIEWS_DIR)/dac_func.sdc
-	grep -v '^set_driving_cell \|^set_load ' $(VIEWS_DIR)/dac_func.sdc > $(VIEWS_DIR)/dac_model.sdc
-	! grep -q 'set_driving_cell\|set_load' $(VIEWS_DIR)/dac_model.sdc
 
-# Liberty models, one session a corner
-views-timing: views-sdc
+# Liberty models: the block's early and late port timing, one session a
+# corner and mode (at two threads each, all six side by side), then an early
+# and a late library from each.
+views-timing:
+	@mkdir -p $(VIEWS_MODEL_WORK)
+	pids=""; \
 	for corner in $(VIEWS_CORNERS); do \
-		$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$$corner \
-			VIEWS_CORNER=$$corner VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
-			VIEWS_SDC=$(VIEWS_DIR)/dac_model.sdc \
-			VIEWS_LIB=$(VIEWS_DIR)/dac_$$(echo $$corner | tr A-Z a-z).lib || exit 1; \
+		for mode in $(VIEWS_MODES); do \
+			$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/views_timing.tcl \
+				RUN_LOG_NAME_STEM=views_timing_$${corner}_$$mode VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+				VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_WORK=$(VIEWS_MODEL_WORK) \
+				VIEWS_RAW=$(VIEWS_MODEL_WORK)/raw_$${mode}_$$corner.lib \
+				VIEWS_FIGURES=$(VIEWS_MODEL_WORK)/figures_$${mode}_$$corner.txt \
+				> $(VIEWS_MODEL_WORK)/views_timing_$${corner}_$$mode.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^views_timing:' $(VIEWS_MODEL_WORK)/views_timing_*.log; test $$status -eq 0
+	for corner in $(VIEWS_CORNERS); do \
+		for mode in $(VIEWS_MODES); do \
+			lib=$(VIEWS_DIR)/dac_$${mode}_$$(echo $$corner | tr A-Z a-z); \
+			python3 $(FLOW_MK_DIR)/scripts/views_liberty.py --raw $(VIEWS_MODEL_WORK)/raw_$${mode}_$$corner.lib \
+				--figures $(VIEWS_MODEL_WORK)/figures_$${mode}_$$corner.txt --corner $$corner --mode $$mode \
+				--early $${lib}_early.lib --late $${lib}_late.lib || exit 1; \
+		done; \
 	done
 
 # ASAP7 has one set of extraction rules, so every corner has the same
@@ -82,17 +98,23 @@ lef-check-bad: views-layout
 	grep -q "FAIL  coverage M3" $(VIEWS_DIR)/lef_bad/check.log
 	@echo "lef-check-bad: reserved track, pin and coverage faults caught"
 
-# Port timing of the routed block and of each Liberty model in a wrapper,
-# at every corner and mode. $(1) work directory.
+# Port timing of the routed block and of each pair of Liberty models in a
+# wrapper, at every corner and mode. $(1) work directory.
 define block-port-timing
 	@mkdir -p $(1)
+	pids=""; \
 	for corner in $(VIEWS_CORNERS); do \
 		for mode in $(VIEWS_MODES); do \
-			$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=port_timing_$${corner}_$$mode \
+			$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(DAC_ROOT)/scripts/port_timing.tcl \
+				RUN_LOG_NAME_STEM=port_timing_$${corner}_$$mode \
 				PORT_TIMING_CORNER=$$corner PORT_TIMING_MODE=$$mode PORT_TIMING_ODB=$(VIEWS_ODB) \
-				PORT_TIMING_SPEF=$(VIEWS_SPEF) PORT_TIMING_OUT=$(1)/block_$${corner}_$$mode.txt > /dev/null || exit 1; \
+				PORT_TIMING_SPEF=$(VIEWS_SPEF) PORT_TIMING_WORK=$(1) \
+				PORT_TIMING_OUT=$(1)/block_$${corner}_$$mode.txt > $(1)/block_$${corner}_$$mode.log 2>&1 & \
+			pids="$$pids $$!"; \
 		done; \
-	done
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^port_timing:' $(1)/block_*.log; test $$status -eq 0
 endef
 
 # $(1) model directory, $(2) work directory
@@ -100,8 +122,10 @@ define model-port-timing
 	@mkdir -p $(2)
 	for corner in $(VIEWS_CORNERS); do \
 		for mode in $(VIEWS_MODES); do \
-			PORT_TIMING_MODEL=$(1)/dac_$$(echo $$corner | tr A-Z a-z).lib PORT_TIMING_NETLIST=$(VIEWS_DIR)/dac.v \
-				PORT_TIMING_MODE=$$mode PORT_TIMING_OUT=$(2)/model_$${corner}_$$mode.txt \
+			lib=$(1)/dac_$${mode}_$$(echo $$corner | tr A-Z a-z); \
+			PORT_TIMING_EARLY=$${lib}_early.lib PORT_TIMING_LATE=$${lib}_late.lib \
+				PORT_TIMING_NETLIST=$(VIEWS_DIR)/dac.v PORT_TIMING_MODE=$$mode \
+				PORT_TIMING_OUT=$(2)/model_$${corner}_$$mode.txt \
 				sta -no_init -no_splash -exit $(DAC_ROOT)/scripts/port_timing.tcl > $(2)/model_$${corner}_$$mode.log 2>&1 \
 				|| { tail -5 $(2)/model_$${corner}_$$mode.log; exit 1; }; \
 		done; \
@@ -116,16 +140,36 @@ model-check: views-timing views-layout
 	$(call model-port-timing,$(VIEWS_DIR),$(MODEL_CHECK_DIR))
 	$(MODEL_CHECK) --model $(MODEL_CHECK_DIR)
 
-# Models 10 ps optimistic on a setup arc and a clock-to-output arc must
-# fail the same comparison.
+# Models with a fault of each kind must fail the same comparison: an early
+# output arc 10 ps later, an input hold and an input setup 10 ps smaller, a
+# late output arc 10 ps earlier, and a shift arc removed.
 model-check-bad: model-check
 	@mkdir -p $(MODEL_CHECK_DIR)_bad/models
-	for corner in $(VIEWS_CORNERS); do \
-		lib=dac_$$(echo $$corner | tr A-Z a-z).lib; \
-		tclsh $(DAC_ROOT)/tests/cases/timing_model_bad.tcl $(VIEWS_DIR)/$$lib $(MODEL_CHECK_DIR)_bad/models/$$lib || exit 1; \
-	done
+	python3 $(DAC_ROOT)/tests/cases/timing_model_bad.py $(VIEWS_DIR) $(MODEL_CHECK_DIR)_bad/models $(VIEWS_CORNERS)
 	$(call model-port-timing,$(MODEL_CHECK_DIR)_bad/models,$(MODEL_CHECK_DIR)_bad)
 	$(MODEL_CHECK) --model $(MODEL_CHECK_DIR)_bad > $(MODEL_CHECK_DIR)_bad/check.log 2>&1; test $$? -eq 1
-	grep -q "FAIL check0_ setup" $(MODEL_CHECK_DIR)_bad/check.log
-	grep -q "FAIL axi_ setup" $(MODEL_CHECK_DIR)_bad/check.log
-	@echo "model-check-bad: moved arcs caught"
+	for corner in $(VIEWS_CORNERS); do \
+		for fault in "check0_ out_hold at $$corner func: +10.00 ps at check0_req_ready" \
+				"axi_ in_hold at $$corner func: +10.00 ps at axi_rvalid" \
+				"check0_ in_setup at $$corner func: +10.00 ps at check0_req_valid" \
+				"axi_ out_setup at $$corner func: +10.00 ps at axi_rready" \
+				"scan_out out_setup at $$corner shift: scan_out[0] is timed in the block only"; do \
+			grep -qF "FAIL $$fault" $(MODEL_CHECK_DIR)_bad/check.log || { echo "model-check-bad: not caught: $$fault"; exit 1; }; \
+		done; \
+	done
+	@echo "model-check-bad: every fault caught at every corner"
+
+# Size of crosstalk on the port paths, which no tool here analyses: the
+# block's port timing at SS in func with its coupling capacitance left out,
+# against counted to ground once (model-check's tables). The timer's
+# coupling factor takes only 0 or 1: any other value read as 1 in run M1.
+CROSSTALK_DIR = $(VIEWS_DIR)/crosstalk
+model-crosstalk: model-check
+	@mkdir -p $(CROSSTALK_DIR)/0
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(DAC_ROOT)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=crosstalk \
+		PORT_TIMING_CORNER=SS PORT_TIMING_MODE=func PORT_TIMING_ODB=$(VIEWS_ODB) PORT_TIMING_SPEF=$(VIEWS_SPEF) \
+		PORT_TIMING_WORK=$(CROSSTALK_DIR) PORT_TIMING_COUPLING=0 \
+		PORT_TIMING_OUT=$(CROSSTALK_DIR)/0/model_SS_func.txt > $(CROSSTALK_DIR)/0.log 2>&1
+	@echo "model-crosstalk: port slack without coupling capacitance less port slack with it, SS func"
+	python3 $(DAC_ROOT)/scripts/check_timing_model.py --block $(MODEL_CHECK_DIR) --model $(CROSSTALK_DIR)/0 \
+		--corners SS --modes func --bound-ps $(MODEL_CHECK_BOUND_PS) --report-only

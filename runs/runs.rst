@@ -203,6 +203,16 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 35,410 (sign-off)
      - 5,893 (sign-off)
+   * - M1
+     - release 1.1's routed database (R8), model scripts of release 1.2
+     - ``make views`` in the working build: models and model check, every column within 0.01 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 35,410 (R8)
+     - 5,893 (R8)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
@@ -231,3 +241,4 @@ Records
    t1_clock_plan
    r6_clock_plan
    r8_release
+   r12_release

@@ -1,21 +1,30 @@
 # usage, the routed block:  PORT_TIMING_CORNER=SS PORT_TIMING_ODB=... PORT_TIMING_SPEF=...
-#                           PORT_TIMING_MODE=func PORT_TIMING_OUT=... in the flow's run target
-#                           (make model-check), which gives the kit's Liberty lists
-# usage, its Liberty model: PORT_TIMING_MODEL=dac_ss.lib PORT_TIMING_NETLIST=... PORT_TIMING_MODE=func
-#                           PORT_TIMING_OUT=... sta -exit scripts/port_timing.tcl
-# Worst setup and hold slack of every check, AXI and ring port, with plain
-# constraints that both sides can take: each port's own clock at the port,
-# zero input and output delay, and the loads of the block's constraints.
-# Each is timed once without and once with the 5% OCV derates.
+#                           PORT_TIMING_MODE=func PORT_TIMING_WORK=... PORT_TIMING_OUT=...
+#                           in the flow's run target (make model-check), which gives the
+#                           kit's Liberty lists
+# usage, its timing models: PORT_TIMING_EARLY=dac_func_ss_early.lib PORT_TIMING_LATE=dac_func_ss_late.lib
+#                           PORT_TIMING_NETLIST=... PORT_TIMING_MODE=func PORT_TIMING_OUT=...
+#                           sta -exit scripts/port_timing.tcl
+# Worst setup and hold slack of every data port, with the port constraints
+# of the models (flow/scripts/port_constraints.tcl): each clock at its own
+# pin, zero input and output delay, the block's loads and OCV derates. The
+# models are read as the integration notes prescribe: the early library with
+# read_liberty -min, the late one with -max, the derates on everything but
+# the model's own cell. Inputs are timed with a sharp edge and again with a
+# 40 ps edge at the pin.
+
+source [file join [file dirname [info script]] .. flow scripts port_constraints.tcl]
 
 set mode $::env(PORT_TIMING_MODE)
 if {$mode ni {func shift}} {
   error "port_timing: unknown mode $mode"
 }
 
-if {[info exists ::env(PORT_TIMING_MODEL)]} {
+if {[info exists ::env(PORT_TIMING_LATE)]} {
   # A wrapper with the same ports instantiates the model as its one cell.
-  read_liberty $::env(PORT_TIMING_MODEL)
+  set side model
+  read_liberty -max $::env(PORT_TIMING_LATE)
+  read_liberty -min $::env(PORT_TIMING_EARLY)
   set input [open $::env(PORT_TIMING_NETLIST)]
   set netlist [read $input]
   close $input
@@ -39,32 +48,19 @@ if {[info exists ::env(PORT_TIMING_MODEL)]} {
   read_verilog $wrapper
   link_design dac_wrapper
 } else {
+  set side block
   set kit_corner [dict get {SS WC TT TC FF BC} $::env(PORT_TIMING_CORNER)]
-  foreach file [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $file
-  }
+  dac_read_kit_liberty $kit_corner [file join $::env(PORT_TIMING_WORK) liberty]
   read_db $::env(PORT_TIMING_ODB)
-  read_spef $::env(PORT_TIMING_SPEF)
+  # PORT_TIMING_COUPLING 0 leaves the coupling capacitance out, which the
+  # timer otherwise counts to ground once
+  set coupling 1.0
+  if {[info exists ::env(PORT_TIMING_COUPLING)]} {
+    set coupling $::env(PORT_TIMING_COUPLING)
+  }
+  read_spef -coupling_reduction_factor $coupling $::env(PORT_TIMING_SPEF)
 }
-
-# clocks and test pins of the mode
-set shift [expr {$mode eq "shift"}]
-create_clock -name clk -period [expr {$shift ? 10000 : 1176}] [get_ports clk]
-create_clock -name ring_clk -period [expr {$shift ? 10000 : 5000}] [get_ports ring_clk]
-set_propagated_clock [all_clocks]
-set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks ring_clk]
-set_case_analysis $shift [get_ports {scan_en test_mode}]
-
-# ports
-proc ports {direction patterns} {
-  get_ports -quiet $patterns -filter "direction == $direction"
-}
-set_load 5 [ports output {check* ring_*}]
-set_load 10 [ports output axi_*]
-set_input_delay 0 -clock clk [ports input {check* axi_*}]
-set_output_delay 0 -clock clk [ports output {check* axi_*}]
-set_input_delay 0 -clock ring_clk [ports input {ring_in_* ring_out_*}]
-set_output_delay 0 -clock ring_clk [ports output {ring_in_* ring_out_*}]
+dac_port_constraints $mode $side
 
 # slack in ps, or none where no path is timed
 proc slack {port side} {
@@ -75,20 +71,21 @@ proc slack {port side} {
   return [format %.2f $value]
 }
 
-set ports [lsort -dictionary [lmap port [get_ports {check* axi_* ring_in_* ring_out_*}] {get_full_name $port}]]
+set inputs [dac_data_inputs]
+set ports [lsort -dictionary [lmap port [concat $inputs [all_outputs]] {get_full_name $port}]]
 set figures [dict create]
-foreach {early late} {1.0 1.0 0.95 1.05} {
-  set_timing_derate -early $early
-  set_timing_derate -late $late
+foreach edge {0 40} {
+  set_input_transition $edge $inputs
   foreach name $ports {
     set port [get_ports $name]
+    set input [expr {[get_property $port direction] eq "input"}]
     # an unconnected port reads zero slack on the block's side
-    if {[get_property $port direction] eq "input"} {
+    if {$input} {
       set reach [get_fanout -from $port -flat -levels 1]
     } else {
       set reach [get_fanin -to $port -flat -levels 1]
     }
-    if {[llength $reach] < 2} {
+    if {[llength $reach] < 2 || (!$input && $edge != 0)} {
       dict lappend figures $name none none
       continue
     }
@@ -101,4 +98,4 @@ foreach name $ports {
   puts $output "$name [get_property [get_ports $name] direction] [dict get $figures $name]"
 }
 close $output
-puts "port_timing: [llength $ports] ports timed in $mode, written to $::env(PORT_TIMING_OUT)"
+puts "port_timing: [llength $ports] ports of the $side timed in $mode, written to $::env(PORT_TIMING_OUT)"

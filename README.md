@@ -58,7 +58,7 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 | Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R9 |
 | Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R9 |
 | Data slew | at most 320 ps | 258.8 ps at SS | R9 |
-| Timing models against the routed block | within 5 ps in `func` | 0.6 ps at most (AXI outputs at FF) | R9 |
+| Timing models against the routed block, OCV included, early and late | within 5 ps in `func`, at most 5 ps optimistic in `shift`, at every port and corner | 0.01 ps at most in both modes (R9's models: up to 36.4 ps optimistic on input setup with OCV, 26.0 on input hold, 284.9 on output hold) | M1 |
 | Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed; release run 30 | R9 |
 
 Figures marked R9 come from `make signoff NUM_CORES=8` on a clean clone of
@@ -80,7 +80,7 @@ KLayout, Tcl with tcllib and, for the protocol models only, Rumur.
 | `make model` | The Murphi models (message protocol, pipeline), each within five minutes; `make model-variants` shows each rejected variant failing, `make model-watch` runs the bench with the fence assertion inside the block |
 | `make place NUM_CORES=8` | Synthesis, floorplan and placement into `build/dac/` |
 | `make layout NUM_CORES=8` | The flow to GDS, then the hold stage on the routed design |
-| `make views NUM_CORES=8` | The hand-off views of the routed design in `build/views/` (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, constraints by mode), the LEF check and the check of the Liberty models against the routed block, each with its bad case; `make views-update` copies the LEF and Liberty to `views/` |
+| `make views NUM_CORES=8` | The hand-off views of the routed design in `build/views/` (GDS, netlists, LEF, early and late Liberty of both modes at SS, TT and FF, SPEF, constraints by mode), the LEF check and the check of the Liberty models against the routed block, each with its bad case, and the size of crosstalk on the port paths; `make views-update` copies the LEF and Liberty to `views/` |
 | `make signoff NUM_CORES=8` | `make layout`, `make views`, a whole sign-off run with `--record`, then the project's own checks of the routed design: floorplan and pin sides, utilization, reserved M7 tracks, clock report, cell list and SLVT share of the final netlist, scan shift through every chain and the four-state reset simulation |
 
 The goals of the specification are judged twice. `make test` (in CI) judges
@@ -102,16 +102,67 @@ and what each leaves out are described in the integration notes (Views).
 | GDS, with empty cells for the SRAM macros | `make views` | `build/views/dac.gds` |
 | Netlist, and with supply pins for LVS | `make views` | `build/views/dac.v`, `build/views/dac_pg.v` |
 | LEF abstract, reserved M7 tracks open | `make views` (`make views-update` to commit) | `views/dac.lef` |
-| Liberty timing models at SS, TT and FF | `make views` (`make views-update` to commit) | `views/dac_ss.lib`, `views/dac_tt.lib`, `views/dac_ff.lib` |
+| Liberty, `func`, SS, early (`read_liberty -min`) and late (`-max`) | `make views` (`make views-update` to commit) | `views/dac_func_ss_early.lib`, `views/dac_func_ss_late.lib` |
+| Liberty, `func`, TT, early and late | the same | `views/dac_func_tt_early.lib`, `views/dac_func_tt_late.lib` |
+| Liberty, `func`, FF, early and late | the same | `views/dac_func_ff_early.lib`, `views/dac_func_ff_late.lib` |
+| Liberty, `shift`, SS, early and late | the same | `views/dac_shift_ss_early.lib`, `views/dac_shift_ss_late.lib` |
+| Liberty, `shift`, TT, early and late | the same | `views/dac_shift_tt_early.lib`, `views/dac_shift_tt_late.lib` |
+| Liberty, `shift`, FF, early and late | the same | `views/dac_shift_ff_early.lib`, `views/dac_shift_ff_late.lib` |
 | SPEF at SS, TT and FF | `make views` | `build/views/dac_SS.spef`, `dac_TT.spef`, `dac_FF.spef` |
 | Constraints, `func` and `shift` | `make views` | `build/views/dac_func.sdc`, `dac_shift.sdc` |
 | Approved cell list and its script | `make place` | `build/dac/cells/approved.txt`, `scripts/cell_list.tcl` |
 | Run records | | `runs/` |
 
-The committed LEF and Liberty files were written from R8, and sign-off's
-`rebuilt` check found them equal to the views that R9 rebuilt. The Liberty models carry
-only late clock-to-output times and no derates, so the integration notes
-give the earliest output times and the margins to keep at the SoC.
+Each Liberty model is a pair: the early library read with
+`read_liberty -min` and the late one with `-max`. Their arcs hold the
+block's OCV derates, so the SoC sets none on the block's instance; the
+integration notes (Timing models) give the commands, which model goes with
+which mode, and what the models leave out, with sizes. The model check of
+`make views` times every port of each pair against the routed block in both
+modes at every corner, OCV included.
+
+## Release 1.2
+
+Release 1.2 changes the timing models and their check, and nothing in the
+layout: the RTL, the bench, `design.json`, the constraints and every flow
+script up to the routed database with its hold stage are release 1.1's
+(record of M1 and R12, [runs/r12_release.rst](runs/r12_release.rst)).
+
+Changed against 1.1:
+
+- Each mode has its own Liberty models at SS, TT and FF, each a pair of an
+  early and a late library (Hand-off). Their arcs come from the routed
+  block's own early and late timing with the OCV derates of its
+  constraints: the earliest and the latest clock-to-output of every output,
+  setup from late data against the early clock and hold from early data
+  against the late clock by the input edge at the pin, and the clock tree
+  paths of the derated tree. The `shift` models hold the chains' ports and
+  the reset bypass from `rst_n` and `ring_rst_n` to the ready and valid
+  outputs. The output tables hold the block's own output wire.
+- The model check times every data port of each pair against the routed
+  block, OCV included, with a sharp and a 40 ps input edge, in both modes at
+  every corner. It fails past 5 ps optimistic in any mode or 5 ps
+  pessimistic in `func`, and on a port timed on one side only. Its bad case
+  makes each kind of fault fail at every corner: an early output arc 10 ps
+  later, an input hold and an input setup 10 ps smaller, a late output arc
+  10 ps earlier, and a `shift` arc removed.
+- `make views` sizes crosstalk on the port paths, which no tool here
+  analyses (integration notes, Timing models).
+
+Open in 1.2:
+
+- The pending rows `hold-buffers` and `hold-widening` stay as in 1.1
+  (Open in 1.1 below).
+- Crosstalk is sized only by leaving the coupling capacitance out (up to
+  86.1 ps on port slack at SS), since the timer's coupling factor takes only
+  0 or 1. The models and the block count it to ground once.
+- The model check compares the models with the same timer's timing of the
+  block, at the block's loads (5 and 10 fF) and at input edges of 0 and
+  40 ps: between table points, the models follow a line (up to about 5 ps
+  off between 10 and 50 fF at `scan_out[7]` at SS). It does not judge the
+  clock tree path arcs.
+- Power and IR drop rest on the SRAM macros' typical-only views and are
+  estimates. The known weaknesses of 1.1 stand.
 
 ## Release 1.1
 
@@ -161,8 +212,8 @@ Open in 1.1:
   routed clean in two attempts (record of X1). It needed no buffer on the
   ring nets, so the corridor over the macros was not routed again.
 - Power and IR drop rest on the SRAM macros' typical-only views and are
-  estimates. The Liberty models carry only the late clock-to-output and no
-  derates (integration notes, Timing models).
+  estimates. The Liberty models of 1.1 carry only the late clock-to-output
+  and no derates (its integration notes, Timing models); 1.2 replaces them.
 - Known weaknesses: the delay-buffer insertion is written twice in the
   clock-gate script (gates and early registers). The scan stitching and
   the LEF scripts repeat code. Control mutant 91 survives as an
