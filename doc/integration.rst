@@ -221,7 +221,7 @@ clock pins.
 
 Seen from the clock edge at the block's own clock pin, the port paths need
 the following, with the OCV derates (the model check of ``make views`` in
-run M1).
+run R12).
 A negative setup time means that the input may change after the edge.
 
 .. list-table::
@@ -400,7 +400,7 @@ the gates' clock arc, as sign-off's timing does.
 What they leave out
 ~~~~~~~~~~~~~~~~~~~
 
-Sizes from run M1, on the routed database of release 1.1.
+Sizes from run R12 (M1, on the routed database of release 1.1, gave the same).
 
 - Loads between the points of a table: the tables are exact at their loads
   and linear between them. From the bend of the tables, the error between
@@ -443,7 +443,7 @@ an input setup 10 ps smaller (``check0_req_valid``), a late output arc 10 ps
 earlier (``axi_rready``) and the ``shift`` arc of ``scan_out[0]`` removed,
 and needs each to fail at every corner.
 
-The largest differences of the check in run M1, model slack less block
+The largest differences of the check in run R12, model slack less block
 slack in ps, by size, for each port group, mode and corner (``-``: no such
 arc), as the check prints them:
 

@@ -116,6 +116,15 @@ in ``in_setup`` and ``in_setup_40``; the late output of ``axi_rready``
 +10.00 ps in ``out_setup``; and ``scan_out[0]``, timed in the block only in
 ``shift``, in ``out_setup`` and ``out_hold``.
 
+A model table that lacked a port, held an unreadable figure, or was missing
+stopped the check with exit 2 (tried by hand on M1's tables):
+
+.. code-block:: text
+
+   check_timing_model: ERROR TT shift: the tables list different ports, e.g. check0_req_valid
+   check_timing_model: ERROR .../model_SS_func.txt:294: unparsed line 'check0_req_valid input 1019.81 x'
+   check_timing_model: ERROR missing .../model_FF_func.txt
+
 Sizes of what the models leave out (integration notes, Timing models): the
 clock pin's edge (a 40 ps edge makes the tree later by up to 12.3 ps on
 ``clk`` at SS), loads between table points (up to about 5.1 ps between 10
@@ -124,6 +133,44 @@ capacitance out moved the port slacks at SS in ``func`` by up to 86.1 ps
 (``make model-crosstalk``). The timer's coupling factor took only 0 or 1: at
 ``check0_req_ready``, 0.5, 1.5, 2.0 and 3.0 all gave the slack of 1.0
 (445.44 ps), and 0 gave 519.61 ps.
+
+R12: the release rebuild
+------------------------
+
+R12 was a clean clone of ``f1cf0b1`` with an empty build folder, beside the
+locked limits. ``make signoff NUM_CORES=8`` ended ``SIGNOFF PASS`` in 86.6
+minutes with 29 checks passed, ``lock`` 3 of 3 and ``rebuilt`` 13 of 13 (the
+LEF and the twelve Liberty models, equal to those committed from M1). Every
+own check passed: floorplan and pin sides, utilization, reserved M7 tracks,
+the clock report, the cell list and SLVT share, the scan shift, the
+four-state reset simulation, the LEF check and the model check, each with
+its bad case. ``signoff run signoff/dac.toml --release -j 8`` then ended
+``SIGNOFF PASS`` in 12.8 minutes with 30 checks passed and ``record`` 18 of
+18.
+
+R12 repeats R9: the final netlist's SHA-1 is ``f30b04d9``, as in R9 and
+R11; detailed routing went through the same passes (12,940, 1,311, 842, 13,
+0); the hold stage added no cell; and ``runs/signoff.csv`` is unchanged
+(setup +85.4 ps, hold +5.8 ps, cell area 5,893.4 um2, 80.5 mW). The model
+check's table equals M1's line for line.
+
+.. code-block:: text
+
+   views_liberty: dac_shift_tt_late.lib: 156 delay arcs, 760 constraint arcs, 0 arcs that write_timing_model lacks; nominal constraints within 0.01 ps of write_timing_model's
+   check_timing_model: PASS, every port within 5.0 ps of the block in func, no more than 5.0 ps optimistic in shift
+   model-check-bad: every fault caught at every corner
+   PASS  rebuilt      13 of 13 items passed, 4 s
+   PASS  lock         3 of 3 items passed, 1 s
+   SIGNOFF PASS dac: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   clock_report: PASS
+   check_netlist: PASS
+   scan_shift_sim: PASS 16 chains, 8442 flops
+   reset_sim: PASS
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run`` with an empty home folder) passed on a clean clone of
+``f1cf0b1`` in 715 s.
 
 What was not checked
 --------------------

@@ -213,10 +213,30 @@ runs that decided something follow the table.
      - not run
      - 35,410 (R8)
      - 5,893 (R8)
+   * - R11
+     - ``4073ae1``
+     - ``make layout`` from an empty build folder, stopped there (final netlist as R9's)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - R12
+     - ``f1cf0b1``
+     - full rebuild from an empty build folder, whole sign-off and release run, SIGNOFF PASS, every own check passes
+     - +85.4 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,410 (sign-off)
+     - 5,893 (sign-off)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
-R2-H2 repeats its hold stage with the list. The figures of R9 are in signoff.csv. R5's
+R2-H2 repeats its hold stage with the list. The figures of R9 are in signoff.csv, and R12 gave the same. R5's
 equal R4's. C2 reworks the scan chains and stops at global routing. E1
 was judged by sign-off timing alone.
 

@@ -10,14 +10,17 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-Release 1.1 is commit `f3d9efb`. Run R9 was a clean clone of it with an
+Release 1.2 is commit `f1cf0b1`. Run R12 was a clean clone of it with an
 empty build folder. It ran `make signoff NUM_CORES=8`, which gave
 `SIGNOFF PASS` in both modes (`func` and `shift`) at every corner with
-29 checks passed and every own check passing. `signoff run
-signoff/dac.toml --release` then passed with 30 checks
-([record of R8 and R9](runs/r8_release.rst)). Release 1.0 is commit
-`990238a`, and it stays buildable as it is. The open items are listed under
-Release 1.1 below and in `signoff/pending`.
+29 checks passed, `rebuilt` 13 of 13, and every own check passing, the model
+check with every column bounded among them. `signoff run signoff/dac.toml
+--release` then passed with 30 checks ([record of M1 and
+R12](runs/r12_release.rst)). Release 1.2 changes the timing models and
+their check, and nothing in the layout: R12's final netlist equals R9's.
+Releases 1.1 (commit `f3d9efb`) and 1.0 (commit `990238a`) stay buildable
+as they are. The open items are listed under Release 1.2 below and in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -58,11 +61,12 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 | Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R9 |
 | Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R9 |
 | Data slew | at most 320 ps | 258.8 ps at SS | R9 |
-| Timing models against the routed block, OCV included, early and late | within 5 ps in `func`, at most 5 ps optimistic in `shift`, at every port and corner | 0.01 ps at most in both modes (R9's models: up to 36.4 ps optimistic on input setup with OCV, 26.0 on input hold, 284.9 on output hold) | M1 |
+| Timing models against the routed block, OCV included, early and late | within 5 ps in `func`, at most 5 ps optimistic in `shift`, at every port and corner | 0.01 ps at most in both modes (R9's models: up to 36.4 ps optimistic on input setup with OCV, 26.0 on input hold, 284.9 on output hold) | R12 |
 | Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed; release run 30 | R9 |
 
 Figures marked R9 come from `make signoff NUM_CORES=8` on a clean clone of
-commit `f3d9efb` (record of R8 and R9). R8, the same flow in the working
+commit `f3d9efb` (record of R8 and R9). R12, the clean rebuild of release
+1.2, gave the same final netlist and the same `runs/signoff.csv`. R8, the same flow in the working
 build, gave the same netlist and figures. The clock report figures are R8's.
 Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
 last whole run in [runs/signoff.csv](runs/signoff.csv).
@@ -123,8 +127,10 @@ modes at every corner, OCV included.
 
 ## Release 1.2
 
-Release 1.2 changes the timing models and their check, and nothing in the
-layout: the RTL, the bench, `design.json`, the constraints and every flow
+Release 1.2 is commit `f1cf0b1`, whose clean rebuild R12 gave
+`SIGNOFF PASS` in the sign-off run and in the release run, with every own
+check passing. It changes the timing models and their check, and nothing in
+the layout: the RTL, the bench, `design.json`, the constraints and every flow
 script up to the routed database with its hold stage are release 1.1's
 (record of M1 and R12, [runs/r12_release.rst](runs/r12_release.rst)).
 
