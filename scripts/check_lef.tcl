@@ -6,9 +6,10 @@
 
 read_db $::env(CHECK_ROUTED_ODB)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+
+source [file join [file dirname [info script]] .. flow scripts lef_shapes.tcl]
 
 set failures 0
 proc result {name ok detail} {
@@ -19,11 +20,6 @@ proc result {name ok detail} {
     puts "check_lef: FAIL  $name: $detail"
     incr failures
   }
-}
-
-proc microns {value} {
-  global dbu
-  return [format %.3f [expr {double($value) / $dbu}]]
 }
 
 proc edge_of {box} {
@@ -104,12 +100,7 @@ foreach bterm [$block getBTerms] {
   }
   incr checked
   set name [$bterm getName]
-  set expected {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend expected [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  set expected [pin_shapes $bterm]
   set found {}
   foreach shape $shapes {
     if {[lindex $shape 0] eq "pin" && [lindex $shape 1] eq $name} {
@@ -148,15 +139,10 @@ foreach net {VDD VSS} {
 }
 
 # reserved M7 tracks
-set m7 [$tech findLayer M7]
-set tracks [[$block findTrackGrid $m7] getGridX]
-set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
-set reserved {}
-for {set index 0} {$index < [llength $tracks]} {incr index 3} {
-  lappend reserved [lindex $tracks $index]
-}
-set first [lindex $tracks 0]
-set pitch [expr {3 * ([lindex $tracks 1] - $first)}]
+set clearance [reserved_clearance]
+set reserved [reserved_tracks $block]
+set first [lindex $reserved 0]
+set pitch [expr {[lindex $reserved 1] - $first}]
 set blocked {}
 set m7_boxes {}
 foreach shape $shapes {

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of the early and late Liberty models against the routed block's.
-
-Both sides are timed by scripts/port_timing.tcl with the OCV derates, the
-models read as the integration notes prescribe. A difference is the model's
-slack minus the block's, so a positive one is optimistic. In every mode and
-corner no difference may exceed the bound; in func none may fall below minus
-the bound either. A port timed on one side only fails.
-Exit 1 past a bound, 2 when the tables can't be read.
-"""
+"""Port timing of the early and late Liberty models against the routed block's."""
 
 import argparse
 import pathlib
@@ -65,7 +57,15 @@ def cell(item):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter,
+        epilog="""\
+Both sides are timed by scripts/port_timing.tcl with the OCV derates, the
+models read as the integration notes prescribe. A difference is the model's
+slack minus the block's, so a positive one is optimistic. In every mode and
+corner no difference may exceed the bound; in func none may fall below minus
+the bound either. A port timed on one side only fails.
+Exit 1 past a bound, 2 when the tables can't be read.""")
     parser.add_argument("--block", type=pathlib.Path, required=True)
     parser.add_argument("--model", type=pathlib.Path, required=True)
     parser.add_argument("--corners", nargs="+", required=True)

@@ -75,6 +75,23 @@ proc ::dac_gate_setting {inst} {
   return [list $net $count]
 }
 
+# delay buffers in front of a clock pin, placed on its cell
+proc ::dac_delay_pin {clock_pin count master stem} {
+  set block [ord::get_db_block]
+  set location [[$clock_pin getInst] getLocation]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master ${stem}_delay_$i]
+    set delayed [odb::dbNet_create $block ${stem}_delayed_$i]
+    $delayed setSigType CLOCK
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm Y] connect $delayed
+  }
+}
+
 proc ::dac_set_gate {inst tap count master} {
   set block [ord::get_db_block]
   set clock_pin [$inst findITerm CLK]
@@ -93,18 +110,7 @@ proc ::dac_set_gate {inst tap count master} {
   $clock_pin disconnect
   $clock_pin connect $tap
   set prefix [string map {. _ \\ {} [ _ ] _} [$inst getName]]
-  for {set i 0} {$i < $count} {incr i} {
-    set name "${prefix}_gate_delay_$i"
-    set buffer [odb::dbInst_create $block $master $name]
-    set delayed [odb::dbNet_create $block ${prefix}_gate_delayed_$i]
-    $delayed setSigType CLOCK
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    [$buffer findITerm Y] connect $delayed
-  }
+  ::dac_delay_pin $clock_pin $count $master ${prefix}_gate
 }
 
 # The input net of a delay buffer of the tree builder that drives a tree
@@ -205,17 +211,7 @@ foreach clock_port {clk ring_clk} {
       set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
       set clock_pin [$inst findITerm [string range $name [expr {$split + 1}] end]]
       set prefix [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]
-      for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $block $delay_master ${prefix}_clock_delay_$i]
-        set net [odb::dbNet_create $block ${prefix}_clock_delayed_$i]
-        $net setSigType CLOCK
-        $buffer setLocation {*}[$inst getLocation]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        [$buffer findITerm Y] connect $net
-      }
+      ::dac_delay_pin $clock_pin $count $delay_master ${prefix}_clock
       incr delayed
     }
     puts [format "clock_gates: %s %d ungated registers over %.0f ps early, delayed" $clock_port $delayed $early_ps]

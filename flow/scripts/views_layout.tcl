@@ -6,15 +6,11 @@
 
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
-proc microns {value} {
-  global dbu
-  return [format %.3f [expr {double($value) / $dbu}]]
-}
+source [file join [file dirname [info script]] lef_shapes.tcl]
 
 proc rect_line {box} {
   return "        RECT [join [lmap value $box {microns $value}] { }] ;"
@@ -70,16 +66,10 @@ proc complement {area boxes} {
   return $result
 }
 
-# reserved M7 tracks
-# Every third track from the first of the grid stays open, together with
-# one spacing on either side, so that a minimum-width wire on it is legal
-# against the block's own M7 on the neighbouring tracks.
-set m7 [$tech findLayer M7]
-set m7_tracks [[$block findTrackGrid $m7] getGridX]
-set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+# openings of the reserved M7 tracks
+set clearance [reserved_clearance]
 set openings {}
-for {set index 0} {$index < [llength $m7_tracks]} {incr index 3} {
-  set x [lindex $m7_tracks $index]
+foreach x [reserved_tracks $block] {
   lappend openings [list [expr {$x - $clearance}] [$die yMin] [expr {$x + $clearance}] [$die yMax]]
 }
 
@@ -134,12 +124,7 @@ foreach name $names {
   puts $lef "    DIRECTION [$bterm getIoType] ;"
   puts $lef "    USE SIGNAL ;"
   puts $lef "    PORT"
-  set shapes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  set shapes [pin_shapes $bterm]
   if {![llength $shapes]} {
     error "views_layout: pin $name has no shape"
   }

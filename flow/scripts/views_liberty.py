@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Early and late Liberty models of the routed block at one corner in one mode.
-
-Reads the pins, buses and capacitances of write_timing_model's model (--raw),
-drops its nominal arcs, and writes the arcs from the block's own early and
-late timing with the OCV derates (--figures, from flow/scripts/views_timing.tcl):
-the early library (read with read_liberty -min) holds the earliest
-clock-to-output and input-to-output delays, the late one (read_liberty -max)
-the latest; both hold the same setup and hold constraints and clock tree
-paths. Exit 1 when the figures and the raw model disagree on an arc or a pin.
-"""
+"""Early and late Liberty models of the routed block at one corner in one mode."""
 
 import argparse
 import pathlib
@@ -248,7 +239,16 @@ def write_library(path, role, header, cell_lines, loads, slews, constraints, del
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter,
+        epilog="""\
+Reads the pins, buses and capacitances of write_timing_model's model (--raw),
+drops its nominal arcs, and writes the arcs from the block's own early and
+late timing with the OCV derates (--figures, from flow/scripts/views_timing.tcl):
+the early library (read with read_liberty -min) holds the earliest
+clock-to-output and input-to-output delays, the late one (read_liberty -max)
+the latest; both hold the same setup and hold constraints and clock tree
+paths. Exit 1 when the figures and the raw model disagree on an arc or a pin.""")
     parser.add_argument("--raw", type=pathlib.Path, required=True)
     parser.add_argument("--figures", type=pathlib.Path, required=True)
     parser.add_argument("--corner", required=True)

@@ -1,13 +1,7 @@
 #!/usr/bin/env python3
-"""Timing models with one fault of each kind, which the model check must report.
+"""Timing models with one fault of each kind, which the model check must report."""
 
-usage: timing_model_bad.py GOOD_DIR BAD_DIR CORNER...
-In func: the early clock-to-output of check0_req_ready 10 ps later, the hold
-of axi_rvalid 10 ps smaller, the setup of check0_req_valid 10 ps smaller and
-the late clock-to-output of axi_rready 10 ps earlier. In shift: the
-clock-to-output arc of scan_out[0] removed.
-"""
-
+import argparse
 import pathlib
 import re
 import sys
@@ -65,16 +59,27 @@ def spoil(text, faults):
 
 
 def main():
-    good, bad = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
+    parser = argparse.ArgumentParser(
+        description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter,
+        epilog="""\
+In func: the early clock-to-output of check0_req_ready 10 ps later, the hold
+of axi_rvalid 10 ps smaller, the setup of check0_req_valid 10 ps smaller and
+the late clock-to-output of axi_rready 10 ps earlier. In shift: the
+clock-to-output arc of scan_out[0] removed.""")
+    parser.add_argument("good", type=pathlib.Path, metavar="GOOD_DIR")
+    parser.add_argument("bad", type=pathlib.Path, metavar="BAD_DIR")
+    parser.add_argument("corners", nargs="*", metavar="CORNER")
+    arguments = parser.parse_args()
+    good, bad = arguments.good, arguments.bad
     bad.mkdir(parents=True, exist_ok=True)
-    for corner in sys.argv[3:]:
+    for corner in arguments.corners:
         for mode in ("func", "shift"):
             for role in ("early", "late"):
                 name = f"dac_{mode}_{corner.lower()}_{role}.lib"
                 faults = [fault for fault in FAULTS if fault[0] == mode and role in fault[1]]
                 text = (good / name).read_text()
                 (bad / name).write_text(spoil(text, faults) if faults else text)
-    print(f"timing_model_bad: {len(FAULTS)} faults written for {' '.join(sys.argv[3:])}")
+    print(f"timing_model_bad: {len(FAULTS)} faults written for {' '.join(arguments.corners)}")
 
 
 if __name__ == "__main__":
