@@ -54,7 +54,7 @@ signoff: layout
 	exit $$status
 
 final-checks:
-	$(MAKE) -f flow/flow.mk floorplan-check reserved-tracks-check reserved-tracks-check-bad clock-report
+	$(MAKE) -f flow/flow.mk floorplan-check spare-check-final reserved-tracks-check reserved-tracks-check-bad clock-report
 	$(DAC_FLOW_MAKE) dac-check-netlist DAC_NETLIST=$(CURDIR)/build/dac/6_final.v
 	$(MAKE) scan-sim scan-sim-bad SCAN_DB=$(CURDIR)/build/dac/6_final.odb SCAN_DIR=$(CURDIR)/build/scan/final \
 		SCAN_CHAINS=$(CURDIR)/build/dac/orfs/reports/asap7/dac/base/scan_chains.txt

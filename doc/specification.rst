@@ -466,6 +466,13 @@ row where it can, because a shift path between leaves that share no nearby
 clock buffer is the kind that needs hold buffers. In the ``shift`` mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns.
 
+The spare flip-flops are on the chains of their clock. A flip-flop that a
+metal fix takes then stays scannable with no chain wiring changed, and the
+chain shift tests the spares already. Each group's two ``clk`` spares
+shift in a fixed order, the first into the second, as the stages of a
+synchronizer do, so that a synchronizer built of them by a fix feeds its
+second stage alone in shift mode too.
+
 Floorplan
 ---------
 
@@ -551,6 +558,110 @@ M8 and M9 straps of 1.6 um whose M9 straps are the block's supply pins. Wide
 M7 does not fit between reserved tracks, so M6 reaches M8 through stacks of a
 32 nm M7 landing with three V6 and three V7 cuts, one every 2.16 um and only
 on free tracks.
+
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries groups of spare cells in its base layers, so that a
+functional fix found after tape-out can be made in metal alone. A group
+holds the cells for one fix of each kind that this block is likely to need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Likely fix
+     - Cells it takes
+   * - A gate or two in a pipe's verdict and fault-code logic (S4)
+     - ``NAND2``, ``NOR2``, ``INV``, ``AOI21``
+   * - A changed condition in the walker or in the fence and invalidate
+       unit, such as one more compared bit
+     - ``XOR2``, ``XNOR2``, ``NAND2``, ``NOR2``, ``OAI21``, ``BUF``
+   * - A mux on a datapath bit
+     - ``AOI22`` with an ``INV`` for the select, or ``OAI22`` for the
+       inverted sense
+   * - A control bit written over the ring that crosses into the core
+       through a two-flop synchronizer
+     - a ``ring_clk`` flip-flop with an ``AOI22`` and ``INV`` as its hold
+       mux, ``NAND2`` and ``NOR2`` for the write decode, two ``clk``
+       flip-flops as the synchronizer, and a ``BUF`` to carry the bit
+
+The sum gives the group below. The gates are LVT, the flavour that
+synthesis maps logic to, and the flip-flops are the registers' ``SDFHx2``
+in RVT, so every spare is on the approved list. The drive of each gate is
+the x1 of its function (``x2`` for the inverter and ``x4`` for the buffer,
+which may have to drive a long wire to the fix).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+   * - ``INVx2``
+     - 3
+   * - ``BUFx4``
+     - 2
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - ``AOI21x1``, ``OAI21x1``, ``OAI22x1``
+     - 1 each
+   * - ``AOI22x1``
+     - 2
+   * - ``SDFHx2`` on ``clk``
+     - 2
+   * - ``SDFHx2`` on ``ring_clk``
+     - 1, in a group whose tile holds a ``ring_clk`` register
+   * - ``TIELOx1`` (not a spare)
+     - 1
+
+A group is 20 spares, or 21 with a ``ring_clk`` flip-flop, in two
+neighbouring rows and within about 5.8 by 0.54 um.
+
+The reach of a group follows from the wire delay that a fix on a hit-path
+stage can spend at SS. The tightest stage between registers inside a pipe
+had +114.8 ps of setup slack at SS in run R12 (S4's ``s4_valid`` to the
+fault-record queue's clock gate). A spare ``NAND2x1`` takes 34.5 ps at SS
+with a 40 ps input edge and 2.9 fF of load, and 20 ps are kept for the
+ECO's own estimate, which leaves 60 ps for the detour to the group and
+back. An x1 gate at SS adds 5.1 ps per fF, and a signal wire on M2 to M7
+has about 0.173 fF and 32 ohm per um, so a detour of d um each way costs
+1.76 d + 0.0056 d\ :sup:`2` ps. This gives d = 30 um (57.8 ps), so every
+placed standard cell with signal pins lies within 30 um (Manhattan, from
+its centre to the centre of the group) of a complete group, and every
+``ring_clk`` register within 30 um of a group with a ``ring_clk``
+flip-flop. Tap cells have no signal pins and are left out.
+
+The groups are spread by a script after global placement. It finds the
+rows, the macro halos (the gap between a macro and the nearest row), the
+pin channels' blockages and the port buffers by query. The standard-cell
+area falls into rectangles: the band between the macro rows, the pin
+channel between each pair of macros, and the corner east of each context
+macro. A rectangle of W by H is divided into nx by ny equal tiles, the
+fewest for which W / 2nx + H / 2ny is at most 28 um, and a group goes to
+the centre of each tile. The 2 um left to the reach allow a group to move
+off taps and port buffers, so every point of a tile is within reach of
+its own group. The band takes 10 by 2 groups, each pin channel one and
+each east corner two, 32 in all. A group sits on the free row sites
+nearest its tile's centre, hopping over tap cells, clear of macro halos,
+of the port buffers and of 3 um around each signal pin, where the output
+buffers are placed, and inside the blockage exactly when it serves a
+channel. The script stops if a group cannot be placed within 2 um of its
+tile's centre. Its cells are fixed there before legalization, so the
+logic is legalized around them.
+
+Every spare input is tied low by the group's own ``TIELOx1`` and every
+output is left open. The spare gates, the tie cells and the tie nets are
+``dont_touch``, so repair and hold fixing neither remove, resize nor buffer
+them. The spare flip-flops take the clock port's net before the tree is
+built and get leaves like any register, their data input is tied low and
+their scan enable is ``scan_en``. They have no reset pin, and a fix that
+needs a reset takes a spare gate in front of the data input, as the
+registers do. They stay free of ``dont_touch``, because the tree builder
+refuses such a sink and hold fixing must be able to buffer their scan
+input. Their clock load and leakage are part of the clock report, the
+power and the IR drop like those of any register.
 
 Budgets
 -------

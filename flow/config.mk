@@ -40,6 +40,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
 # placement
 export PLACE_DENSITY     = 0.55
 export GPL_TIMING_DRIVEN = 1
+# Spare cell groups take their sites once the logic has spread, ahead of
+# legalization (flow/scripts/spare_cells.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
 # Output port buffers move to their pins ahead of placement repair, so that
 # the Liberty models see a short wire at each output (scripts/port_buffers.tcl).
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
@@ -79,7 +82,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_m
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to what sign-off adds at FF beyond the flow's estimate:
+# in R12 the flow repaired to 10 ps and sign-off read 5.8 ps at FF, so
+# 4.2 ps, rounded up (specification, Clock tree).
+export HOLD_SLACK_MARGIN ?= 5
 ifneq ($(wildcard $(FLOW_DIR)/scripts/scan_stitch.tcl),)
 export DAC_SCAN_STITCH_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 endif

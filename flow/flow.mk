@@ -19,8 +19,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DAC_FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place cts global-route route final outline floorplan-check \
-	floorplan-check-bad layout-image route-image clock-report clock-report-bad reserved-tracks-check \
-	reserved-tracks-check-bad clean-floorplan clean-place eco bump-sources routed-picture
+	floorplan-check-bad layout-image route-image spare-image spare-picture spare-check-final clock-report clock-report-bad reserved-tracks-check \
+	reserved-tracks-check-bad clean-floorplan clean-place eco bump-sources \
+	routed-picture
 
 # A fresh checkout gives every source a new date. While the synthesis inputs
 # hash as before, the kept results are made newer than their sources, so the
@@ -71,9 +72,9 @@ endef
 
 DAC_CTS_SCRIPTS = clock_tree.tcl clock_wire.tcl clock_arrival.tcl clock_trunk.tcl clock_gates.tcl macro_clock.tcl clock_leaves.tcl clock_repair.tcl scan_stitch.tcl
 # The scripts of the hand-off views read the routed database only.
-DAC_VIEWS_SCRIPTS = views_layout.tcl views_sdc.tcl views_timing.tcl port_constraints.tcl
+DAC_VIEWS_SCRIPTS = views_layout.tcl views_sdc.tcl views_timing.tcl port_constraints.tcl lef_shapes.tcl
 DAC_FLOORPLAN_INPUTS = $(FLOW_MK_DIR)/outline.mk $(wildcard $(FLOW_MK_DIR)/synthesis.mk) \
-	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) $(DAC_VIEWS_SCRIPTS) route_image.tcl bump_sources.tcl eco.tcl), \
+	$(filter-out $(addprefix %/,$(DAC_CTS_SCRIPTS) $(DAC_VIEWS_SCRIPTS) route_image.tcl spare_image.tcl bump_sources.tcl eco.tcl), \
 		$(wildcard $(FLOW_MK_DIR)/scripts/*.tcl))
 DAC_CTS_INPUTS = $(FLOW_MK_DIR)/sdc/dac.sdc $(wildcard $(addprefix $(FLOW_MK_DIR)/scripts/,$(DAC_CTS_SCRIPTS)))
 
@@ -86,7 +87,7 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	cp $(DAC_RESULTS)/3_place.odb $(DAC_RESULTS)/3_place.sdc $(DAC_BUILD)/
-	$(MAKE) -f $(FLOW_MK_DIR)/flow.mk layout-image
+	$(MAKE) -f $(FLOW_MK_DIR)/flow.mk layout-image spare-image
 
 cts: place
 	$(call stage-settings,cts,routing)
@@ -176,12 +177,20 @@ OUTLINE_FILE ?= $(FLOW_MK_DIR)/outline.mk
 outline: synth
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/outline.tcl OUTLINE_FILE=$(OUTLINE_FILE)
 
+# picture of the placed spare groups, and its committed copy
+spare-image:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/spare_image.tcl \
+		IMAGE_ODB=$(DAC_BUILD)/3_place.odb IMAGE_FILE=$(DAC_BUILD)/3_place_spares.png
+
+spare-picture:
+	convert $(DAC_BUILD)/3_place_spares.png -resize 640x -colors 64 $(DAC_ROOT)/runs/dac_spares.png
+
 # picture of the placed design
 layout-image:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/layout_image.tcl \
 		IMAGE_ODB=$(DAC_BUILD)/3_place.odb IMAGE_FILE=$(DAC_BUILD)/3_place.png
 
-# floorplan and scan targets on the placed design
+# floorplan, scan and spare cell targets on the placed design
 floorplan-check:
 	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/check_floorplan.tcl \
 		CHECK_FLOORPLAN_ODB=$(DAC_BUILD)/2_floorplan.odb CHECK_PLACED_ODB=$(DAC_BUILD)/3_place.odb
@@ -191,11 +200,20 @@ floorplan-check:
 floorplan-check-bad:
 	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/check_floorplan.tcl \
 		CHECK_FLOORPLAN_ODB=$(DAC_BUILD)/2_floorplan.odb CHECK_PLACED_ODB=$(DAC_BUILD)/3_place.odb \
-		CHECK_MODIFY=$(DAC_ROOT)/tests/cases/floorplan_bad.tcl \
+		CHECK_MODIFY="$(DAC_ROOT)/tests/cases/floorplan_bad.tcl $(DAC_ROOT)/tests/cases/spare_bad.tcl" \
 		> $(DAC_BUILD)/check_floorplan_bad.log 2>&1; test $$? -ne 0
 	grep -q "FAIL  macro row 1" $(DAC_BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  pin sides: check0_req_valid" $(DAC_BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  reserved M7 tracks" $(DAC_BUILD)/check_floorplan_bad.log
+	grep -q "FAIL  spares groups: 31 groups" $(DAC_BUILD)/check_floorplan_bad.log
+	grep -q -E "FAIL  spares ties: spare_g[0-9]+_nand0/A is on no net" $(DAC_BUILD)/check_floorplan_bad.log
+	grep -q -E "FAIL  spares outputs: spare_g[0-9]+_nor0/Y is on the loaded net" $(DAC_BUILD)/check_floorplan_bad.log
+
+# the spare cell groups on the routed design, with the spare flops on their
+# clock leaves and scan chains
+spare-check-final:
+	$(ORFS) run RUN_SCRIPT=$(DAC_ROOT)/scripts/check_floorplan.tcl \
+		CHECK_PLACED_ODB=$(DAC_BUILD)/6_final.odb CHECK_SPARES_FINAL=1 RUN_LOG_NAME_STEM=check_spares_final
 
 clean-floorplan:
 	$(ORFS) clean_floorplan clean_place
@@ -205,23 +223,21 @@ clean-place:
 
 # Hold repair on the routed design, as a variant of the final stage whose
 # report and GDS the stock flow then writes. It replaces the final results,
-# and is redone only when its inputs hash differently. ECO_ROUTE_HALO (um)
-# widens the routed nets around the edited cells when a route fails, and a
-# kept wire may change only within ECO_ROUTE_REACH (um) of a violation that
-# the router repaired. Hold is repaired to 4 ps beyond the constraints'
+# and is redone only when its inputs hash differently. A kept wire may
+# change only within ECO_ROUTE_REACH (um) of a violation that the router
+# repaired. Hold is repaired to 4 ps beyond the constraints'
 # own 8 ps of uncertainty. With 8 ps, R6 took 38 buffers, and 11 markers on
 # M2 at four of them stayed through three attempts; R5's sign-off read hold
 # at FF 1.3 ps below the stage's own figure.
 ECO_HOLD_MARGIN ?= 4
 ECO_CLOCK_SLEW ?= 60
-ECO_ROUTE_HALO ?= 1
 ECO_ROUTE_REACH ?= 5
 DAC_ECO_RESULTS = $(DAC_WORK)/results/asap7/dac/eco
 DAC_ECO_INPUTS = $(DAC_RESULTS)/6_final.odb $(DAC_RESULTS)/6_final.spef \
 	$(FLOW_MK_DIR)/scripts/eco.tcl $(FLOW_MK_DIR)/scripts/clock_leaves.tcl $(FLOW_MK_DIR)/sdc/dac.sdc
 eco:
 	@mkdir -p $(DAC_ECO_RESULTS)
-	@{ cat $(DAC_ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_HALO) $(ECO_ROUTE_REACH); } | md5sum > $(DAC_ECO_RESULTS)/inputs.sum.new
+	@{ cat $(DAC_ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_REACH); } | md5sum > $(DAC_ECO_RESULTS)/inputs.sum.new
 	if [ -f $(DAC_ECO_RESULTS)/6_final.gds ] && \
 		cmp -s $(DAC_ECO_RESULTS)/inputs.sum.new $(DAC_ECO_RESULTS)/inputs.sum; then \
 		echo "eco: inputs unchanged"; \
@@ -230,7 +246,7 @@ eco:
 		$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 			ECO_ODB=$(DAC_RESULTS)/6_final.odb ECO_SPEF=$(DAC_RESULTS)/6_final.spef \
 			ECO_OUT=$(DAC_ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-			ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) ECO_ROUTE_REACH=$(ECO_ROUTE_REACH) && \
+			ECO_ROUTE_REACH=$(ECO_ROUTE_REACH) && \
 		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 		mv $(DAC_ECO_RESULTS)/inputs.sum.new $(DAC_ECO_RESULTS)/inputs.sum; \
 	fi

@@ -23,6 +23,484 @@ proc find_macro {block pattern} {
   return ""
 }
 
+proc summary {} {
+  global failures
+  if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+  }
+  puts "check_floorplan: all checks passed"
+  exit 0
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal 1]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] != "INPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    incr inputs [$iterm isInputSignal]
+    incr outputs [$iterm isOutputSignal]
+  }
+  return [expr {![[$inst getMaster] isBlock] && $inputs == 1 && $outputs == 1}]
+}
+
+# A clock is traced back through buffers, inverters and clock gates to its
+# port, and every net's source is kept for the registers that share it.
+set ::clock_sources [dict create]
+proc clock_source {net} {
+  set path {}
+  set source ""
+  while {$net != "NULL"} {
+    if {[dict exists $::clock_sources [$net getName]]} {
+      set source [dict get $::clock_sources [$net getName]]
+      break
+    }
+    lappend path [$net getName]
+    if {[llength $path] > 100} {
+      break
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        set port [$bterm getName]
+      }
+    }
+    if {$port != ""} {
+      set source $port
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $driver]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      break
+    }
+  }
+  foreach name $path {
+    dict set ::clock_sources $name $source
+  }
+  return $source
+}
+
+# Placement repair buffers the scan enable, so a spare's SE may sit on a
+# buffered branch of the net that the other scan flops' SE pins are on.
+proc enable_hops {net scan_enables} {
+  for {set hops 0} {$hops < 100 && $net != "NULL"} {incr hops} {
+    if {[dict exists $scan_enables [$net getName]]} {
+      return $hops
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![is_buffer $driver] || [string match INV* [[$driver getMaster] getName]]} {
+      return -1
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return -1
+}
+
+# Manhattan distance from a point to the nearest of {name x y} centres
+proc nearest_centre {x y centres} {
+  set nearest inf
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2]))}]
+  }
+  return $nearest
+}
+
+proc reach_detail {count kind worst out_of_reach centres} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$count == 0} {
+    return "no $kind found"
+  }
+  if {[llength $centres] == 0} {
+    return "$count $kind, no complete group to reach"
+  }
+  set text [format "%d %s, worst %.1f um at %s (30.0 allowed)" $count $kind \
+    [expr {[lindex $worst 0] / $dbu}] [lindex $worst 1]]
+  if {$out_of_reach} {
+    append text ", $out_of_reach out of reach"
+  }
+  return $text
+}
+
+read_db $::env(CHECK_PLACED_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set m4_pitch [[$tech findLayer M4] getPitch]
+# bad cases plant their faults here
+if {[info exists ::env(CHECK_MODIFY)]} {
+  foreach script $::env(CHECK_MODIFY) {
+    source $script
+  }
+}
+
+# spare cell groups
+# The mix, the reach and the ties are those of the specification (Floorplan,
+# Spare cells). On the routed design the spare flops have their clock leaves
+# and sit on the scan chains, and only the spares are checked there.
+set routed [expr {[info exists ::env(CHECK_SPARES_FINAL)] && $::env(CHECK_SPARES_FINAL)}]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set spare_mix {
+  INVx2_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3
+  XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 1
+  {flop0 SDFHx2_ASAP7_75t_R} 1 {flop1 SDFHx2_ASAP7_75t_R} 1 {tie TIELOx1_ASAP7_75t_R} 1
+}
+set ring_flop {ring_flop SDFHx2_ASAP7_75t_R}
+set flop_clocks {flop0 clk flop1 clk ring_flop ring_clk}
+set spare_reach [expr {30.0 * $dbu}]
+set group_width [expr {8.0 * $dbu}]
+set group_height [expr {0.6 * $dbu}]
+
+set groups [dict create]
+set misnamed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g\d\d)_(\w+)$} [$inst getName] -> group role]} {
+    dict set groups $group $role $inst
+  } elseif {[string match spare* [$inst getName]]} {
+    lappend misnamed [$inst getName]
+  }
+}
+
+# mix and box of each group
+set mix_problems {}
+set box_problems {}
+set spare_count 0
+set ring_count 0
+set complete_centres {}
+set ring_centres {}
+set widest 0
+set tallest 0
+dict for {group cells} $groups {
+  set found [dict create]
+  set x_low {}
+  set y_low {}
+  set x_high {}
+  set y_high {}
+  dict for {role inst} $cells {
+    set master [[$inst getMaster] getName]
+    if {$role in {flop0 flop1 ring_flop tie}} {
+      dict incr found [list $role $master]
+    } else {
+      dict incr found $master
+    }
+    if {$role != "tie"} {
+      incr spare_count
+    }
+    set box [$inst getBBox]
+    lappend x_low [$box xMin]
+    lappend y_low [$box yMin]
+    lappend x_high [$box xMax]
+    lappend y_high [$box yMax]
+  }
+  set expected $spare_mix
+  set ring [dict exists $cells ring_flop]
+  if {$ring} {
+    dict set expected $ring_flop 1
+    incr ring_count
+  }
+  set differences {}
+  foreach key [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+    set wanted [expr {[dict exists $expected $key] ? [dict get $expected $key] : 0}]
+    set held [expr {[dict exists $found $key] ? [dict get $found $key] : 0}]
+    if {$held != $wanted} {
+      lappend differences "$held [join $key], not $wanted"
+    }
+  }
+  set left [tcl::mathfunc::min {*}$x_low]
+  set bottom [tcl::mathfunc::min {*}$y_low]
+  set width [expr {[tcl::mathfunc::max {*}$x_high] - $left}]
+  set height [expr {[tcl::mathfunc::max {*}$y_high] - $bottom}]
+  set widest [expr {max($widest, $width)}]
+  set tallest [expr {max($tallest, $height)}]
+  if {$width > $group_width || $height > $group_height} {
+    lappend box_problems [format "%s spans %.2f x %.2f um" $group [expr {$width / $dbu}] [expr {$height / $dbu}]]
+  }
+  if {[llength $differences]} {
+    lappend mix_problems "$group holds [join $differences {, }]"
+    continue
+  }
+  set centre [list $group [expr {$left + $width / 2.0}] [expr {$bottom + $height / 2.0}]]
+  lappend complete_centres $centre
+  if {$ring} {
+    lappend ring_centres $centre
+  }
+}
+set group_count [dict size $groups]
+set problems {}
+if {$group_count != 32} {
+  lappend problems "$group_count groups (32 expected)"
+}
+if {$ring_count == 0} {
+  lappend problems "no ring group"
+}
+if {[llength $misnamed]} {
+  lappend problems "[llength $misnamed] cells named as spares outside a group, e.g. [lrange $misnamed 0 4]"
+}
+result "spares groups" [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "$group_count groups, $ring_count ring groups, $spare_count spares"}]
+result "spares mix" [expr {[llength $mix_problems] == 0}] \
+  [expr {[llength $mix_problems] ? [join [lrange $mix_problems 0 9] "; "] : "[llength $complete_centres] complete groups, each with 20 spares (21 in a ring group) and a tie cell"}]
+result "spares box" [expr {[llength $box_problems] == 0}] \
+  [expr {[llength $box_problems] ? [join [lrange $box_problems 0 9] "; "] : [format "largest group %.2f x %.2f um (8 x 0.6 allowed)" [expr {$widest / $dbu}] [expr {$tallest / $dbu}]]}]
+
+# reach of the nearest group
+# Tap, fill and decap cells have no signal pins and take no fix.
+set signal_masters [dict create]
+set worst {-1 ""}
+set ring_worst {-1 ""}
+set out_of_reach 0
+set ring_out_of_reach 0
+set cell_count 0
+set ring_registers 0
+set untraced {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+      || [string match ENDCAP* [$master getType]] || [string match -nocase *decap* [$master getName]]} {
+    continue
+  }
+  if {![dict exists $signal_masters [$master getName]]} {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    dict set signal_masters [$master getName] $signals
+  }
+  if {[dict get $signal_masters [$master getName]] == 0} {
+    continue
+  }
+  incr cell_count
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest [nearest_centre $x $y $complete_centres]
+  if {$nearest > [lindex $worst 0]} {
+    set worst [list $nearest [$inst getName]]
+  }
+  if {$nearest > $spare_reach} {
+    incr out_of_reach
+  }
+
+  set clock [$inst findITerm CLK]
+  if {$clock == "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set source [clock_source [$clock getNet]]
+  if {$source == ""} {
+    lappend untraced [$inst getName]
+    continue
+  }
+  if {$source != "ring_clk"} {
+    continue
+  }
+  incr ring_registers
+  set nearest [nearest_centre $x $y $ring_centres]
+  if {$nearest > [lindex $ring_worst 0]} {
+    set ring_worst [list $nearest [$inst getName]]
+  }
+  if {$nearest > $spare_reach} {
+    incr ring_out_of_reach
+  }
+}
+result "spares reach" [expr {$cell_count && [llength $complete_centres] && !$out_of_reach}] \
+  [reach_detail $cell_count "cells with signal pins" $worst $out_of_reach $complete_centres]
+set ring_ok [expr {$ring_registers && [llength $ring_centres] && !$ring_out_of_reach && ![llength $untraced]}]
+set detail [reach_detail $ring_registers "ring_clk registers" $ring_worst $ring_out_of_reach $ring_centres]
+if {[llength $untraced]} {
+  append detail ", [llength $untraced] registers without a traced clock, e.g. [lrange $untraced 0 4]"
+}
+result "spares ring reach" $ring_ok $detail
+
+# ties, outputs, clocks, scan enable and dont_touch
+set scan_enables [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net != "NULL"} {
+      dict set scan_enables [$net getName] 1
+    }
+  }
+}
+set tie_problems {}
+set output_problems {}
+set clock_problems {}
+set enable_problems {}
+set buffered 0
+set touch_problems {}
+set tied 0
+set open_outputs 0
+dict for {group cells} $groups {
+  set tie_net "NULL"
+  if {[dict exists $cells tie]} {
+    set tie_output [[dict get $cells tie] findITerm L]
+    if {$tie_output != "NULL"} {
+      set tie_net [$tie_output getNet]
+    }
+  }
+  if {$tie_net == "NULL"} {
+    lappend tie_problems "$group has no tie net"
+  } else {
+    set members [lmap inst [dict values $cells] {$inst getName}]
+    foreach iterm [$tie_net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[[$iterm getInst] getName] ni $members} {
+        lappend tie_problems "[$tie_net getName] reaches $name"
+      } elseif {[$iterm isOutputSignal] && $name != "[[dict get $cells tie] getName]/L"} {
+        lappend tie_problems "[$tie_net getName] is driven by $name too"
+      }
+    }
+    foreach bterm [$tie_net getBTerms] {
+      lappend tie_problems "[$tie_net getName] reaches port [$bterm getName]"
+    }
+    if {![$tie_net isDoNotTouch]} {
+      lappend touch_problems "[$tie_net getName] is not dont_touch"
+    }
+  }
+
+  dict for {role inst} $cells {
+    set name [$inst getName]
+    set flop [dict exists $flop_clocks $role]
+    if {$role == "tie"} {
+      if {![$inst isDoNotTouch]} {
+        lappend touch_problems "$name is not dont_touch"
+      }
+      continue
+    }
+    if {$flop && [$inst isDoNotTouch]} {
+      lappend touch_problems "$name is dont_touch"
+    } elseif {!$flop && ![$inst isDoNotTouch]} {
+      lappend touch_problems "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set loads [expr {$net == "NULL" ? {} : [net_loads $net]}]
+        if {!$flop} {
+          if {[llength $loads]} {
+            lappend output_problems "$name/$pin is on the loaded net [$net getName]"
+          } else {
+            incr open_outputs
+          }
+        } elseif {!$routed} {
+          if {$net != "NULL"} {
+            lappend output_problems "$name/$pin is on [$net getName]"
+          } else {
+            incr open_outputs
+          }
+        } else {
+          # the chain: the next flop's SI, or the end cell at a scan_out port
+          set on_chain 0
+          if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+            set load [lindex $loads 0]
+            set next [$load getInst]
+            if {[string match SDFH* [[$next getMaster] getName]] && [[$load getMTerm] getName] == "SI"} {
+              set on_chain 1
+            } elseif {[is_buffer $next]} {
+              foreach output [$next getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+                  foreach bterm [[$output getNet] getBTerms] {
+                    set on_chain [string match scan_out* [$bterm getName]]
+                  }
+                }
+              }
+            }
+          }
+          if {$on_chain} {
+            incr open_outputs
+          } else {
+            lappend output_problems "$name/$pin does not drive exactly one scan input"
+          }
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$flop && $pin == "CLK"} {
+        set port [dict get $flop_clocks $role]
+        if {$routed} {
+          set source [expr {$net == "NULL" ? "" : [clock_source $net]}]
+          if {$source != $port} {
+            lappend clock_problems "$name/CLK traces to [expr {$source == "" ? "no port" : $source}], not $port"
+          }
+        } elseif {$net != [[$block findBTerm $port] getNet]} {
+          lappend clock_problems "$name/CLK is on [expr {$net == "NULL" ? "no net" : [$net getName]}], not $port"
+        }
+      } elseif {$flop && $pin == "SE"} {
+        set hops [enable_hops $net $scan_enables]
+        if {$hops < 0} {
+          lappend enable_problems "$name/SE is on [expr {$net == "NULL" ? "no net" : [$net getName]}]"
+        } elseif {$hops > 0} {
+          incr buffered
+        }
+      } elseif {$flop && $pin == "SI" && $routed} {
+        continue
+      } elseif {$net == "NULL" || $net != $tie_net} {
+        lappend tie_problems "$name/$pin is on [expr {$net == "NULL" ? "no net" : [$net getName]}]"
+      } else {
+        incr tied
+      }
+    }
+  }
+}
+result "spares ties" [expr {[llength $tie_problems] == 0}] \
+  [expr {[llength $tie_problems] ? [join [lrange $tie_problems 0 9] "; "] : "$tied inputs on their group's tie net, each driven by its own tie cell alone"}]
+result "spares outputs" [expr {[llength $output_problems] == 0}] \
+  [expr {[llength $output_problems] ? [join [lrange $output_problems 0 9] "; "] : "$open_outputs outputs [expr {$routed ? "open or on the chains" : "open"}]"}]
+result "spares clocks" [expr {[llength $clock_problems] == 0}] \
+  [expr {[llength $clock_problems] ? [join [lrange $clock_problems 0 9] "; "] : "every spare flop [expr {$routed ? "traced to" : "on"}] its clock port"}]
+result "spares scan enable" [expr {[llength $enable_problems] == 0}] \
+  [expr {[llength $enable_problems] ? [join [lrange $enable_problems 0 9] "; "] : "every spare flop on the scan enable of the other scan flops, $buffered through repair buffers"}]
+result "spares dont_touch" [expr {[llength $touch_problems] == 0}] \
+  [expr {[llength $touch_problems] ? [join [lrange $touch_problems 0 9] "; "] : "gates, tie cells and tie nets dont_touch, flops free"}]
+
+if {$routed} {
+  summary
+}
+
 # utilization at the floorplan: standard cells and macros over the core
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN_ODB)
@@ -39,17 +517,6 @@ set core_box [$floorplan getCoreArea]
 set utilization [expr {100.0 * $area / ([$core_box dx] * double([$core_box dy]))}]
 result utilization [expr {$utilization >= 45.0 && $utilization <= 55.0}] \
   [format "%.1f%% at the floorplan (45 to 55)" $utilization]
-
-read_db $::env(CHECK_PLACED_ODB)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set m4_pitch [[$tech findLayer M4] getPitch]
-# a bad case plants its faults here
-if {[info exists ::env(CHECK_MODIFY)]} {
-  source $::env(CHECK_MODIFY)
-}
 
 # outline, as set in the flow
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -324,8 +791,4 @@ foreach net [$block getNets] {
 }
 result "supply on reserved tracks" [expr {$crossings == 0}] "$crossings M7 supply shapes on reserved tracks"
 
-if {$failures} {
-  puts "check_floorplan: $failures checks failed"
-  exit 1
-}
-puts "check_floorplan: all checks passed"
+summary

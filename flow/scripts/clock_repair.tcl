@@ -15,6 +15,10 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
+# The leaf, gate and macro steps move the register nearest the mean clock
+# arrival, which the port budgets count from, so the constraints are read
+# once more on the finished tree, as sign-off reads them on the routed one.
+source $::env(DAC_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -102,32 +102,6 @@ proc wire_shapes {wire} {
   return [lsort $paths]
 }
 
-# signal nets with a pin on a cell within distance (um) of one of the cells
-proc nets_near {block cells distance} {
-  set margin [$block micronsToDbu $distance]
-  set nets {}
-  foreach name $cells {
-    set box [[$block findInst $name] getBBox]
-    set x_low [expr {[$box xMin] - $margin}]
-    set y_low [expr {[$box yMin] - $margin}]
-    set x_high [expr {[$box xMax] + $margin}]
-    set y_high [expr {[$box yMax] + $margin}]
-    foreach inst [$block getInsts] {
-      set near [$inst getBBox]
-      if {[$near xMin] > $x_high || [$near xMax] < $x_low || [$near yMin] > $y_high || [$near yMax] < $y_low} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          lappend nets [$net getName]
-        }
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   puts [format "eco: %s setup %.1f hold %.1f" $corner \
@@ -233,8 +207,8 @@ foreach net [routed_nets $block] {
 }
 
 # Route the touched nets between the kept wires. A pin without access point
-# adds its net, and a route that ends with violations adds the nets near the
-# edited cells and those the router names, before the next attempt.
+# adds its net before the next attempt, and a route that ends with
+# violations stops the stage.
 file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_drc*]
 set route_set $touched
 set route_start [clock seconds]
@@ -279,18 +253,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco: no access point on pins of [join $added], their nets are added"
   } elseif {[lindex $counts end] > 0} {
-    if {$attempt >= 4} {
-      error "eco: [lindex $counts end] violations after $attempt attempts"
-    }
-    set added [nets_near $block $edited_cells $::env(ECO_ROUTE_HALO)]
-    set file [open $report]
-    foreach {line name} [regexp -all -inline {net:(\S+)} [read $file]] {
-      if {[dict exists $wires_before $name]} {
-        lappend added $name
-      }
-    }
-    close $file
-    puts "eco: nets near the edited cells and in the violations are added"
+    error "eco: [lindex $counts end] violations after attempt $attempt"
   } else {
     break
   }

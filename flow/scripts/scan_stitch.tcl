@@ -119,6 +119,19 @@ dict for {domain flops} $domain_flops {
     }
 }
 
+# The two clk spares of a group shift in the same order, so that a
+# synchronizer made of them by a metal fix also feeds its second stage alone.
+foreach inst [dict get $domain_flops clk] {
+    set name [$inst getName]
+    if {![regexp {^(spare_g\d+)_flop0$} $name -> group]} continue
+    set second [$block findInst ${group}_flop1]
+    if {$second eq "NULL"} {
+        error "scan_stitch: $name has no ${group}_flop1"
+    }
+    dict set second_stage $name $second
+    dict set second_stage ${group}_flop1 ""
+}
+
 # shortest paths from the first point, where a path costs the sum of its
 # squared steps, so that it runs through dense flops in short steps
 proc scan_tree {points} {
@@ -160,7 +173,7 @@ proc scan_tree {points} {
 }
 
 # short path through the points with both ends fixed, by nearest neighbour
-# and 2-opt, where a step of length d costs d * (scale + d)
+# and 2-opt
 proc scan_path {points scale} {
     set last [expr {[llength $points] - 1}]
     set xs [lmap point $points {lindex $point 0}]
@@ -190,99 +203,47 @@ proc scan_path {points scale} {
         lappend path $current
     }
     lappend path $last
-
-    set improved 1
-    while {$improved} {
-        set improved 0
-        for {set i 0} {$i < $last - 1} {incr i} {
-            set a [lindex $path $i]
-            set b [lindex $path [expr {$i + 1}]]
-            set ax [lindex $xs $a]
-            set ay [lindex $ys $a]
-            set bx [lindex $xs $b]
-            set by [lindex $ys $b]
-            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-            for {set j [expr {$i + 2}]} {$j < $last} {incr j} {
-                set c [lindex $path $j]
-                set d [lindex $path [expr {$j + 1}]]
-                set cx [lindex $xs $c]
-                set cy [lindex $ys $c]
-                set dx [lindex $xs $d]
-                set dy [lindex $ys $d]
-                set ac [expr {abs($ax - $cx) + abs($ay - $cy)}]
-                set bd [expr {abs($bx - $dx) + abs($by - $dy)}]
-                set cd [expr {abs($cx - $dx) + abs($cy - $dy)}]
-                if {$ac * ($scale + $ac) + $bd * ($scale + $bd) < $ab * ($scale + $ab) + $cd * ($scale + $cd)} {
-                    set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
-                    set b [lindex $path [expr {$i + 1}]]
-                    set bx [lindex $xs $b]
-                    set by [lindex $ys $b]
-                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-                    set improved 1
-                }
-            }
-        }
-    }
-    return $path
+    return [scan_two_opt [lmap i $path {lindex $points $i}] $path 0 0 $scale Inf Inf]
 }
 
-# 2-opt of a path with fixed ends within a window, where a step of length d
-# costs d * (scale + d), and a step between clock leaves costs a penalty on
-# top, the far one where the leaves have no clock buffer in common within
-# two levels
-proc scan_improve {points leaves branches items near far scale} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set window 60
-    set last [expr {[llength $points] - 1}]
-    for {set pass 0} {$pass < 50} {incr pass} {
+# cost of a step between two stops {x y leaf branch}
+proc scan_step {from to near far scale} {
+    lassign $from from_x from_y from_leaf from_branch
+    lassign $to to_x to_y to_leaf to_branch
+    set length [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+    return [expr {$length * ($scale + $length)
+        + ($from_leaf eq $to_leaf ? 0 : ($from_branch eq $to_branch ? $near : $far))}]
+}
+
+# 2-opt of a path with fixed ends, in at most passes passes over reversals
+# shorter than window stops, where a step of length d costs d * (scale + d),
+# and a step between clock leaves costs a penalty on top, the far one where
+# the leaves have no clock buffer in common within two levels. The items
+# are returned in the order of their stops.
+proc scan_two_opt {stops items near far scale window passes} {
+    set last [expr {[llength $stops] - 1}]
+    for {set pass 0} {$pass < $passes} {incr pass} {
         set improved 0
         for {set i 0} {$i < $last - 1} {incr i} {
             set b [expr {$i + 1}]
-            set ax [lindex $xs $i]
-            set ay [lindex $ys $i]
-            set al [lindex $leaves $i]
-            set ak [lindex $branches $i]
-            set bx [lindex $xs $b]
-            set by [lindex $ys $b]
-            set bl [lindex $leaves $b]
-            set bk [lindex $branches $b]
-            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-            set ab [expr {$ab * ($scale + $ab) + ($al eq $bl ? 0 : ($ak eq $bk ? $near : $far))}]
+            set ab [scan_step [lindex $stops $i] [lindex $stops $b] $near $far $scale]
             set stop [expr {min($last, $i + $window)}]
             for {set j [expr {$i + 2}]} {$j < $stop} {incr j} {
                 set d [expr {$j + 1}]
-                set cx [lindex $xs $j]
-                set cy [lindex $ys $j]
-                set cl [lindex $leaves $j]
-                set ck [lindex $branches $j]
-                set dx [lindex $xs $d]
-                set dy [lindex $ys $d]
-                set dl [lindex $leaves $d]
-                set dk [lindex $branches $d]
-                set cd [expr {abs($cx - $dx) + abs($cy - $dy)}]
-                set ac [expr {abs($ax - $cx) + abs($ay - $cy)}]
-                set bd [expr {abs($bx - $dx) + abs($by - $dy)}]
-                set before [expr {$ab + $cd * ($scale + $cd) + ($cl eq $dl ? 0 : ($ck eq $dk ? $near : $far))}]
-                set after [expr {$ac * ($scale + $ac) + ($al eq $cl ? 0 : ($ak eq $ck ? $near : $far))
-                    + $bd * ($scale + $bd) + ($bl eq $dl ? 0 : ($bk eq $dk ? $near : $far))}]
+                set before [expr {$ab + [scan_step [lindex $stops $j] [lindex $stops $d] $near $far $scale]}]
+                set after [expr {[scan_step [lindex $stops $i] [lindex $stops $j] $near $far $scale]
+                    + [scan_step [lindex $stops $b] [lindex $stops $d] $near $far $scale]}]
                 if {$after < $before} {
-                    foreach name {xs ys leaves branches items} {
-                        set $name [lreplace [set $name] $b $j {*}[lreverse [lrange [set $name] $b $j]]]
-                    }
-                    set bx [lindex $xs $b]
-                    set by [lindex $ys $b]
-                    set bl [lindex $leaves $b]
-                    set bk [lindex $branches $b]
-                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-                    set ab [expr {$ab * ($scale + $ab) + ($al eq $bl ? 0 : ($ak eq $bk ? $near : $far))}]
+                    set stops [lreplace $stops $b $j {*}[lreverse [lrange $stops $b $j]]]
+                    set items [lreplace $items $b $j {*}[lreverse [lrange $items $b $j]]]
+                    set ab [scan_step [lindex $stops $i] [lindex $stops $b] $near $far $scale]
                     set improved 1
                 }
             }
         }
         if {!$improved} break
     }
-    return [lrange $items 1 end-1]
+    return $items
 }
 
 # angle of a point around a node, counterclockwise from the direction back
@@ -307,6 +268,17 @@ proc scan_sorted {node back items positions} {
         lappend keyed [list [scan_angle $node $back [lindex $positions $item]] $item]
     }
     return [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+}
+
+# mean position of some units
+proc scan_mean {positions units} {
+    set x 0
+    set y 0
+    foreach unit $units {
+        incr x [lindex $positions $unit 0]
+        incr y [lindex $positions $unit 1]
+    }
+    return [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
 }
 
 # The clock leaves of a domain are joined in a tree rooted at the chain
@@ -345,13 +317,7 @@ proc scan_loops {positions leaves branches root outward ends group_width tile ne
     set nodes [linsert $nodes 0 {}]
     set centers [list $root]
     foreach units [lrange $nodes 1 end] {
-        set x 0
-        set y 0
-        foreach unit $units {
-            incr x [lindex $positions $unit 0]
-            incr y [lindex $positions $unit 1]
-        }
-        lappend centers [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
+        lappend centers [scan_mean $positions $units]
     }
 
     # tree, branches in angle order and units below each node
@@ -439,14 +405,8 @@ proc scan_loops {positions leaves branches root outward ends group_width tile ne
         set points [list $start]
         dict for {key units} $taken {
             if {[lindex $key 1] != $chain} continue
-            set x 0
-            set y 0
-            foreach unit $units {
-                incr x [lindex $positions $unit 0]
-                incr y [lindex $positions $unit 1]
-            }
             lappend pieces $units
-            lappend points [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
+            lappend points [scan_mean $positions $units]
         }
         lappend points $finish
         set path [scan_path $points $hop_scale]
@@ -469,10 +429,14 @@ proc scan_loops {positions leaves branches root outward ends group_width tile ne
             }
             set position [lindex $positions [lindex $walk end]]
         }
-        lappend loops [scan_improve [concat [list $start] [lmap unit $walk {lindex $positions $unit}] [list $finish]] \
-            [concat [list {}] [lmap unit $walk {lindex $leaves $unit}] [list {}]] \
-            [concat [list {}] [lmap unit $walk {lindex $branches $unit}] [list {}]] \
-            [concat [list {}] $walk [list {}]] [expr {$near_penalty * $hop_scale}] [expr {$far_penalty * $hop_scale}] $hop_scale]
+        set stops [list [list {*}$start {} {}]]
+        foreach unit $walk {
+            lappend stops [list {*}[lindex $positions $unit] [lindex $leaves $unit] [lindex $branches $unit]]
+        }
+        lappend stops [list {*}$finish {} {}]
+        set loop [scan_two_opt $stops [concat [list {}] $walk [list {}]] [expr {$near_penalty * $hop_scale}] \
+            [expr {$far_penalty * $hop_scale}] $hop_scale 60 50]
+        lappend loops [lrange $loop 1 end-1]
     }
     return $loops
 }
@@ -611,10 +575,23 @@ foreach domain [lsort [dict keys $chains]] {
         set first_hop [scan_distance $position [scan_center [lindex $flops 0]]]
         set longest 0
         foreach inst $flops {
+            # a spare flop's SI sits on its group's dont_touch tie net, and
+            # its QN is open until the chain takes it
             set shift_in [$inst findITerm SI]
-            $shift_in disconnect
+            set tie [$shift_in getNet]
+            if {$tie ne "NULL" && [$tie isDoNotTouch]} {
+                $tie setDoNotTouch 0
+                $shift_in disconnect
+                $tie setDoNotTouch 1
+            } else {
+                $shift_in disconnect
+            }
             $shift_in connect $previous
-            set previous [[$inst findITerm QN] getNet]
+            set shift_out [$inst findITerm QN]
+            if {[$shift_out getNet] eq "NULL"} {
+                $shift_out connect [odb::dbNet_create $block "[$inst getName]_shift"]
+            }
+            set previous [$shift_out getNet]
             set longest [expr {max($longest, [scan_distance $position [scan_center $inst]])}]
             set position [scan_center $inst]
         }
