@@ -363,7 +363,9 @@ Clock tree
 
 ``clk`` reaches 7,848 register clock pins, 2,929 of them outside any clock
 gate and the rest behind 94 ICG cells, and the 19 macro clock pins.
-``ring_clk`` reaches 594 registers, 260 of them behind 4 gates. The pins of
+``ring_clk`` reaches 594 registers, 260 of them behind 4 gates. The spare
+flip-flops (Spare cells) add 64 ungated pins on ``clk`` and 5 on
+``ring_clk``. The pins of
 ``clk`` spread over the whole die, and their centroid lies at about (126, 81)
 um. The tree is planned as follows.
 
@@ -418,6 +420,14 @@ on a ``BUFx12f`` or ``BUFx16f``) gave up to 17 ps less insertion but more
 hold buffers, and 30 registers on a ``BUFx16f`` reached 66 ps of clock slew
 at TT. Trunk nets held to M5 and M6 zigzagged in global routing and came out
 28 ps later than the tree stage's estimate (run T1).
+
+The port budgets count from the register nearest the mean clock arrival, so
+the constraints are read again once the leaf, gate and macro steps have
+moved the tree, before hold is repaired. The flow repairs hold to 5 ps of
+slack beyond the 8 ps of uncertainty. That margin is what sign-off found
+below the flow's own figure at FF in run R12, where a 10 ps margin left
++5.8 ps: 4.2 ps, rounded up. The hold stage on the routed design then
+repairs whatever sign-off's parasitics still show.
 
 Each reset port passes two plain flip-flops in its own domain, so the reset
 inside the block is synchronous to its clock on assertion and release alike.

@@ -142,19 +142,21 @@ model-check: views-timing views-layout
 
 # Models with a fault of each kind must fail the same comparison: an early
 # output arc 10 ps later, an input hold and an input setup 10 ps smaller, a
-# late output arc 10 ps earlier, and a shift arc removed.
+# late output arc 10 ps earlier, and a shift arc removed. The good models
+# differ from the block by up to 0.01 ps, so a fault reads 9.99 to 10.01 ps.
+MODEL_FAULT = (9\.99|10\.00|10\.01)
 model-check-bad: model-check
 	@mkdir -p $(MODEL_CHECK_DIR)_bad/models
 	python3 $(DAC_ROOT)/tests/cases/timing_model_bad.py $(VIEWS_DIR) $(MODEL_CHECK_DIR)_bad/models $(VIEWS_CORNERS)
 	$(call model-port-timing,$(MODEL_CHECK_DIR)_bad/models,$(MODEL_CHECK_DIR)_bad)
 	$(MODEL_CHECK) --model $(MODEL_CHECK_DIR)_bad > $(MODEL_CHECK_DIR)_bad/check.log 2>&1; test $$? -eq 1
 	for corner in $(VIEWS_CORNERS); do \
-		for fault in "check0_ out_hold at $$corner func: +10.00 ps at check0_req_ready" \
-				"axi_ in_hold at $$corner func: +10.00 ps at axi_rvalid" \
-				"check0_ in_setup at $$corner func: +10.00 ps at check0_req_valid" \
-				"axi_ out_setup at $$corner func: +10.00 ps at axi_rready" \
-				"scan_out out_setup at $$corner shift: scan_out[0] is timed in the block only"; do \
-			grep -qF "FAIL $$fault" $(MODEL_CHECK_DIR)_bad/check.log || { echo "model-check-bad: not caught: $$fault"; exit 1; }; \
+		for fault in "check0_ out_hold at $$corner func: \+$(MODEL_FAULT) ps at check0_req_ready" \
+				"axi_ in_hold at $$corner func: \+$(MODEL_FAULT) ps at axi_rvalid" \
+				"check0_ in_setup at $$corner func: \+$(MODEL_FAULT) ps at check0_req_valid" \
+				"axi_ out_setup at $$corner func: \+$(MODEL_FAULT) ps at axi_rready" \
+				"scan_out out_setup at $$corner shift: scan_out\[0\] is timed in the block only"; do \
+			grep -qE "FAIL $$fault" $(MODEL_CHECK_DIR)_bad/check.log || { echo "model-check-bad: not caught: $$fault"; exit 1; }; \
 		done; \
 	done
 	@echo "model-check-bad: every fault caught at every corner"

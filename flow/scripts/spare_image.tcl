@@ -8,7 +8,7 @@ proc save_spare_image {path} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
-  # spare groups in red, so that they stand out from the placed logic
+  # spare groups highlighted over the placed logic
   select -type Inst -name spare_* -highlight 0
   gui::clear_selections
   save_image -width 1000 $path
