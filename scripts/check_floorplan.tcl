@@ -431,22 +431,32 @@ dict for {group cells} $groups {
             incr open_outputs
           }
         } else {
-          # the chain: the next flop's SI, or the end cell at a scan_out port
+          # the chain: the next flop's SI, or a scan_out port, through the
+          # hold buffers of the shift path and the chain's end cell
           set on_chain 0
-          if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
-            set load [lindex $loads 0]
+          set hop_net $net
+          set hop_loads $loads
+          for {set hop 0} {$hop < 20} {incr hop} {
+            if {[llength [$hop_net getBTerms]]} {
+              set on_chain [expr {[llength $hop_loads] == 1 && [string match scan_out* [[lindex [$hop_net getBTerms] 0] getName]]}]
+              break
+            }
+            if {[llength $hop_loads] != 1} break
+            set load [lindex $hop_loads 0]
             set next [$load getInst]
             if {[string match SDFH* [[$next getMaster] getName]] && [[$load getMTerm] getName] == "SI"} {
               set on_chain 1
-            } elseif {[is_buffer $next]} {
-              foreach output [$next getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-                  foreach bterm [[$output getNet] getBTerms] {
-                    set on_chain [string match scan_out* [$bterm getName]]
-                  }
-                }
+              break
+            }
+            if {![is_buffer $next]} break
+            set hop_net "NULL"
+            foreach output [$next getITerms] {
+              if {[$output isOutputSignal]} {
+                set hop_net [$output getNet]
               }
             }
+            if {$hop_net == "NULL"} break
+            set hop_loads [net_loads $hop_net]
           }
           if {$on_chain} {
             incr open_outputs
