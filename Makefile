@@ -6,6 +6,7 @@ SIGNOFF := signoff run signoff/dac.toml
 include flow/flow.mk
 include flow/views.mk
 include flow/test.mk
+include flow/eco.mk
 -include model/model.mk
 
 .PHONY: ci test bench coverage early checks layout signoff final-checks views
