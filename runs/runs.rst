@@ -233,10 +233,40 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 35,410 (sign-off)
      - 5,893 (sign-off)
+   * - G1
+     - working tree before ``d7e621c``: the hold changes of ``ff303c6`` and a first spare placement of 30 groups, working build
+     - global route, hold buffers judged
+     - +60.1
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+   * - E2
+     - ``34511ac`` (the layout inputs of ``0d23de4``), working build
+     - layout, views and whole sign-off run without ``--record``
+     - +53.0 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,251 (sign-off)
+     - 5,929 (sign-off)
+   * - R13
+     - ``0d23de4``
+     - full rebuild from an empty build folder, whole sign-off and release run, SIGNOFF PASS, every own check passes
+     - +53.0 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 35,251 (sign-off)
+     - 5,929 (sign-off)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
-R2-H2 repeats its hold stage with the list. The figures of R9 are in signoff.csv, and R12 gave the same. R5's
+R2-H2 repeats its hold stage with the list. The figures of R13 are in signoff.csv, and E2 gave the same; R9's and R12's were equal. R5's
 equal R4's. C2 reworks the scan chains and stops at global routing. E1
 was judged by sign-off timing alone.
 
@@ -262,3 +292,4 @@ Records
    r6_clock_plan
    r8_release
    r12_release
+   r13_release

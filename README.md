@@ -10,17 +10,17 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-Release 1.2 is commit `f1cf0b1`. Run R12 was a clean clone of it with an
+Release 1.3 is commit `0d23de4`. Run R13 was a clean clone of it with an
 empty build folder. It ran `make signoff NUM_CORES=8`, which gave
 `SIGNOFF PASS` in both modes (`func` and `shift`) at every corner with
-29 checks passed, `rebuilt` 13 of 13, and every own check passing, the model
-check with every column bounded among them. `signoff run signoff/dac.toml
---release` then passed with 30 checks ([record of M1 and
-R12](runs/r12_release.rst)). Release 1.2 changes the timing models and
-their check, and nothing in the layout: R12's final netlist equals R9's.
-Releases 1.1 (commit `f3d9efb`) and 1.0 (commit `990238a`) stay buildable
-as they are. The open items are listed under Release 1.2 below and in
-`signoff/pending`.
+29 checks passed, `rebuilt` 13 of 13, and every own check passing, the
+spare cell check among them. `signoff run signoff/dac.toml --release` then
+passed with 30 checks ([record of E2 and R13](runs/r13_release.rst)).
+Release 1.3 adds 32 groups of spare cells to the base layers for
+metal-only fixes, and cuts the hold buffers from 2,932 to 2,063. Releases
+1.2 (commit `f1cf0b1`), 1.1 (commit `f3d9efb`) and 1.0 (commit `990238a`)
+stay buildable as they are. The open items are listed under Release 1.3
+below.
 
 ## RTL freeze
 
@@ -39,37 +39,38 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +85.4 ps, worst of both modes and every corner (R5: +43.6) | R9 |
-| Hold at SS, TT and FF | met | +5.8 ps worst (FF) (R5: +6.7) | R9 |
-| Clock slew at TT | at most 60 ps | 45.6 ps on registers, and every clock-gate and macro clock pin within 60 ps (clock report) | R8 = R9 |
-| Port skew of `clk` | at most 58.8 ps | 16.0 ps (R5: 31.9) | R9 |
-| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 59.5 ps, 360.1 ps (R5: 89.1, 421.1); 33.6 ps skew at FF | R8 = R9 |
-| Hold buffers (clock report) | at most 2,459 aimed at, half of the first routed runs' 4,918 | 2,932 (R5: 2,915), missed | R8 = R9 |
-| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R9 |
-| Static IR drop at the bumps | at most 3% per rail | 1.91% VDD, 2.14% VSS | R9 |
-| Power, workload at TT | reported | 80.5 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R9 |
+| Core clock, setup at SS | 850 MHz | +53.0 ps, worst of both modes and every corner (R12: +85.4) | R13 |
+| Hold at SS, TT and FF | met | +1.9 ps worst (FF) (R12: +5.8) | R13 |
+| Clock slew at TT | at most 60 ps | 43.5 ps on registers, 32.0 on clock gates, 29.5 on macros (clock report) | R13 |
+| Port skew of `clk` | at most 58.8 ps | 12.9 ps (R12: 16.0) | R13 |
+| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 61.5 ps, 366.2 ps (R12: 59.5, 360.1); 38.3 ps skew at FF | R13 |
+| Hold buffers (clock report) | at most 2,459 aimed at, half of the first routed runs' 4,918 | 2,063 (R12: 2,932), 1,081 of them on input ports | R13 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R13 |
+| Static IR drop at the bumps | at most 3% per rail | 1.91% VDD, 2.15% VSS | R13 |
+| Power, workload at TT | reported | 80.7 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R13 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R9 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R9 |
-| Gate-level bench | every run passes | every run passes on both netlists from every start | R9 |
-| Placed instances | about 50,000 | 35,410 (planned size corrected) | R9 |
-| SRAM macros | 19 | 19 | R9 |
-| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R9 |
-| Cells on the approved list | all | all | R9 |
-| SLVT share | at most 25% | 0.3% (104 cells) | R9 |
-| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R9 |
-| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,442 flip-flops) passes | R9 |
-| Data slew | at most 320 ps | 258.8 ps at SS | R9 |
-| Timing models against the routed block, OCV included, early and late | within 5 ps in `func`, at most 5 ps optimistic in `shift`, at every port and corner | 0.01 ps at most in both modes (R9's models: up to 36.4 ps optimistic on input setup with OCV, 26.0 on input hold, 284.9 on output hold) | R12 |
-| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed; release run 30 | R9 |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R13 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R13 |
+| Gate-level bench | every run passes | every run passes on both netlists from every start | R13 |
+| Placed instances | about 50,000 | 35,251 with 645 spare and 32 tie cells; 34,574 without them (R12: 35,410) | R13 |
+| SRAM macros | 19 | 19 | R13 |
+| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R13 |
+| Cells on the approved list | all, spares included | all | R13 |
+| SLVT share | at most 25% | 0.3% (106 cells) | R13 |
+| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R13 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,511 flip-flops, the 69 spares among them) passes | R13 |
+| Data slew | at most 320 ps | 262.1 ps at SS | R13 |
+| Timing models against the routed block, OCV included, early and late | within 5 ps in `func`, at most 5 ps optimistic in `shift`, at every port and corner | 0.01 ps at most in both modes (R9's models: up to 36.4 ps optimistic on input setup with OCV, 26.0 on input hold, 284.9 on output hold) | R13 |
+| Spare cells | groups within reach of every cell, 1 to 2% of the placed instances | 32 groups, 645 spares (1.8%), every cell with signal pins within 27.5 um of a complete group (30 um allowed) | R13 |
+| Cell area | reported | 5,929.0 um2 with the spares, 5,839.8 without (R12: 5,893.4; R5: 5,861.9) | R13 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed; release run 30 | R13 |
 
-Figures marked R9 come from `make signoff NUM_CORES=8` on a clean clone of
-commit `f3d9efb` (record of R8 and R9). R12, the clean rebuild of release
-1.2, gave the same final netlist and the same `runs/signoff.csv`. R8, the same flow in the working
-build, gave the same netlist and figures. The clock report figures are R8's.
-Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of the
-last whole run in [runs/signoff.csv](runs/signoff.csv).
+Figures marked R13 come from `make signoff NUM_CORES=8` on a clean clone of
+commit `0d23de4` (record of E2 and R13). E2, the same
+flow in the working build, gave the same final netlist and figures. Runs are
+recorded in [runs/runs.rst](runs/runs.rst), and the figures of the last
+whole run in [runs/signoff.csv](runs/signoff.csv).
 
 ## Build and test
 
@@ -82,10 +83,11 @@ KLayout, Tcl with tcllib and, for the protocol models only, Rumur.
 | `make ci` | The test command of CI: the flow through placement, then lock, design, bench, coverage, mutants, placement and goals in one sign-off run on the placed database, the early sign-off run, and the project's own checks |
 | `make bench` | The eleven bench runs on the RTL |
 | `make model` | The Murphi models (message protocol, pipeline), each within five minutes; `make model-variants` shows each rejected variant failing, `make model-watch` runs the bench with the fence assertion inside the block |
-| `make place NUM_CORES=8` | Synthesis, floorplan and placement into `build/dac/` |
+| `make place NUM_CORES=8` | Synthesis, floorplan and placement, with the spare cell groups, into `build/dac/` |
 | `make layout NUM_CORES=8` | The flow to GDS, then the hold stage on the routed design |
 | `make views NUM_CORES=8` | The hand-off views of the routed design in `build/views/` (GDS, netlists, LEF, early and late Liberty of both modes at SS, TT and FF, SPEF, constraints by mode), the LEF check and the check of the Liberty models against the routed block, each with its bad case, and the size of crosstalk on the port paths; `make views-update` copies the LEF and Liberty to `views/` |
-| `make signoff NUM_CORES=8` | `make layout`, `make views`, a whole sign-off run with `--record`, then the project's own checks of the routed design: floorplan and pin sides, utilization, reserved M7 tracks, clock report, cell list and SLVT share of the final netlist, scan shift through every chain and the four-state reset simulation |
+| `make signoff NUM_CORES=8` | `make layout`, `make views`, a whole sign-off run with `--record`, then the project's own checks of the routed design: floorplan and pin sides, utilization, the spare cells, reserved M7 tracks, clock report, cell list and SLVT share of the final netlist, scan shift through every chain and the four-state reset simulation |
+| `make spare-dry-run NUM_CORES=4` | The dry run of a metal-only fix on the spare cells of the routed design, in `build/eco_dry_run/`, with sign-off's frozen check |
 
 The goals of the specification are judged twice. `make test` (in CI) judges
 the bench's hit rate and hit latency and the die area of the placed design,
@@ -124,6 +126,79 @@ integration notes (Timing models) give the commands, which model goes with
 which mode, and what the models leave out, with sizes. The model check of
 `make views` times every port of each pair against the routed block in both
 modes at every corner, OCV included.
+
+## Release 1.3
+
+Release 1.3 is commit `0d23de4`, whose clean rebuild R13 gave
+`SIGNOFF PASS` in the sign-off run and in the release run, with every own
+check passing. It is the last revision of the base layers: a later
+functional change is to be made in metal alone, on the spare cells that it
+adds. The RTL (frozen at `6d3dcd4`), the bench, `design.json`, the
+constraints, the outline and the limits are release 1.2's, and so are the
+pin sides and the LEF (record of E2 and R13,
+[runs/r13_release.rst](runs/r13_release.rst)).
+
+![Placed spare groups](runs/dac_spares.png)
+
+Changed against 1.2:
+
+- Spare cells (specification, Spare cells). 32 groups, each of 3 `INVx2`,
+  2 `BUFx4`, 3 `NAND2x1`, 3 `NOR2x1`, an `XOR2x1`, an `XNOR2x1`, an
+  `AOI21x1`, an `OAI21x1`, 2 `AOI22x1`, an `OAI22x1` and 2 `SDFHx2` on
+  `clk`, and in the 5 groups among the ring node's registers one more
+  `SDFHx2` on `ring_clk`: 645 spares and 32 tie cells. The mix follows
+  the likely fixes, and the 30 um reach the wire delay that a fix on a
+  hit-path stage can spend at SS. The groups are placed after global
+  placement by `flow/scripts/spare_cells.tcl`. Their inputs are tied low,
+  their outputs are open, the gates are `dont_touch`, and the flip-flops
+  are on their clock's tree and on the scan chains.
+- The floorplan and placement check holds the spares: count, mix, size,
+  reach, ties, open outputs, clocks, scan enable and `dont_touch`. Its bad
+  case removes a group, floats a spare input and loads a spare output.
+  `make -f flow/flow.mk spare-check-final` holds the same rules on the
+  routed design, and `make signoff` runs it.
+- Hold, second attempt. The tree stage reads the constraints again after
+  its leaf, gate and macro steps, and the flow repairs hold to 5 ps, what
+  sign-off found beyond the flow's figure at FF in R12 (4.2 ps, rounded
+  up). Hold buffers fell from 2,932 to 2,063 (1,081 on input ports,
+  against 1,377), within the 2,459 aimed at, so the pending row
+  `hold-buffers` is closed.
+- The hold stage's widening step, never seen to clear a case, is removed
+  with its pending row `hold-widening`. A route that ends with violations
+  stops the stage. The stage added 23 buffers in E2 and R13 and routed them
+  in one attempt.
+- The delay-buffer insertion of the clock-gate script, the 2-opt of the
+  scan stitcher and the shared parts of the LEF writer and its check are
+  written once. The Python scripts give their details in `--help`.
+- `make spare-dry-run` joins a spare gate's input and a spare flip-flop's
+  data input to a neighbouring net on a copy of the routed design, routes
+  the change with the base layers held, and runs sign-off's frozen check
+  with its own configuration (`eco/dry_run.toml`), which the release does
+  not read. On the routed design of E2 it passed with no cell added,
+  removed, resized or moved and 2 nets rerouted.
+
+| Figure | R12 (1.2) | R13 (1.3) |
+|---|---|---|
+| Placed instances | 35,410 | 35,251 (34,574 without spares and ties) |
+| Cell area | 5,893.4 um2 | 5,929.0 um2 (5,839.8 without spares and ties) |
+| Hold buffers, of them on input ports | 2,932, 1,377 | 2,063, 1,081 |
+| Setup at SS, hold at FF | +85.4 ps, +5.8 ps | +53.0 ps, +1.9 ps |
+
+Open in 1.3:
+
+- Setup at SS fell to +53.0 ps. The worst path is still the reset gate to
+  `axi_arvalid`, whose gates stand farther from the output buffer; it is
+  not a hit path.
+- The hold margin of 5 ps left -3.4 ps on the extracted design, which the
+  hold stage repaired with 23 buffers; sign-off's worst hold is +1.9 ps.
+- The dry run was judged by the frozen check and the flow's own report
+  only, and it repeats three wire procedures of the hold stage's script.
+  The spare check counts cells by name and master; it does not try a fix.
+- The items of 1.2 on crosstalk, the model check's table points, and power
+  and IR drop on typical-only SRAM views stand. Control mutant 91 survives
+  as an equivalent mutant. The duplicates tool still lists one same-shape
+  pair in the view timing script and one between the placed and routed
+  picture scripts.
 
 ## Release 1.2
 
