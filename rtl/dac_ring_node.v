@@ -200,6 +200,8 @@ module dac_ring_node (
   // ring input buffer, two entries
   reg  [50:0] in_entry0;
   reg  [50:0] in_entry1;
+  reg         in_refuse0;
+  reg         in_refuse1;
   reg         in_head;
   reg         in_tail;
   reg  [1:0]  in_count;
@@ -213,6 +215,7 @@ module dac_ring_node (
   wire [31:0] head_data;
   wire        head_valid;
   wire        head_request;
+  wire        head_refuse;
   wire        forward_valid;
 
   assign ring_in_ready = in_ready & ring_rst_n;
@@ -246,7 +249,24 @@ module dac_ring_node (
     end
   end
 
+  // an entry held while the ring side sees the core reset, or taken then, is
+  // kept only to be refused, however late it reaches the list
+  always @(posedge ring_clk) begin
+    if (core_reset_on_ring) begin
+      in_refuse0 <= 1'b1;
+      in_refuse1 <= 1'b1;
+    end else begin
+      if (in_push && !in_tail) begin
+        in_refuse0 <= 1'b0;
+      end
+      if (in_push && in_tail) begin
+        in_refuse1 <= 1'b0;
+      end
+    end
+  end
+
   assign head_word = in_head ? in_entry1 : in_entry0;
+  assign head_refuse = in_head ? in_refuse1 : in_refuse0;
   assign head_op = head_word[50:48];
   assign head_addr = head_word[47:32];
   assign head_data = head_word[31:0];
@@ -278,8 +298,8 @@ module dac_ring_node (
   assign list_waits = ~list_empty & ~list_error[list_head];
 
   // while the core is in reset, requests are kept only to be refused
-  assign take = head_request & ~list_full & (core_reset_on_ring | request_write_ready);
-  assign request_write_valid = head_request & ~list_full & ~core_reset_on_ring;
+  assign take = head_request & ~list_full & (core_reset_on_ring | head_refuse | request_write_ready);
+  assign request_write_valid = head_request & ~list_full & ~core_reset_on_ring & ~head_refuse;
   assign request_write_data = {head_op[0], head_addr[11:0], head_data};
 
   always @(posedge ring_clk) begin
@@ -308,7 +328,7 @@ module dac_ring_node (
     if (core_reset_on_ring) begin
       list_error <= 4'b1111;
     end else if (take) begin
-      list_error[list_tail] <= 1'b0;
+      list_error[list_tail] <= head_refuse;
     end
   end
 

@@ -137,6 +137,7 @@ module dac_walker (
   reg          check_epoch;
 
   reg  [7:0]   device_low;
+  reg  [26:0]  device_base;
   reg          device_valid;
   reg  [40:0]  range_base;
   reg  [32:0]  range_base_next;
@@ -216,12 +217,14 @@ module dac_walker (
 
   // the upper half of the line address comes from a precomputed increment,
   // and the device address carries into its upper bits a cycle late, so
-  // neither long add sits in front of the address register
+  // neither long add sits in front of the address register. both halves of
+  // the device address take DT_BASE at the same edge, so a register write
+  // between them cannot mix two bases
   wire [8:0]   line_low = {1'b0, range_base[7:0]} + {1'b0, search_middle};
   wire [40:0]  line_address = {line_low[8] ? range_base_next : range_base[40:8], line_low[7:0]};
   wire         read_issue = (state == STATE_DEVICE) | (state == STATE_LINE) | ((state == STATE_LEVEL0_CHECK) & (level0_type == 2'd2));
   wire         read_line = (state == STATE_LINE);
-  wire [26:0]  device_high = dt_base[45:19] + {26'd0, device_low[7]};
+  wire [26:0]  device_high = device_base + {26'd0, device_low[7]};
   wire [45:0]  read_address = (state == STATE_DEVICE) ? {device_high, device_low[6:0], check_rid[8:0], 3'b000}
                             : (state == STATE_LINE) ? {line_address, 5'b00000}
                             : {level1_base, check_page[28:4], 3'b000};
@@ -570,6 +573,7 @@ module dac_walker (
   always @(posedge clk) begin
     if (state == STATE_START) begin
       device_low <= {1'b0, dt_base[18:12]} + {1'b0, check_rid[15:9]};
+      device_base <= dt_base[45:19];
     end
   end
 
