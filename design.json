@@ -72,6 +72,7 @@
       "+test=floods",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=core_reset_held,base_move",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

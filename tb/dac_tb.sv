@@ -1759,6 +1759,115 @@ module dac_tb;
     drain();
   endtask
 
+  // Two copies of one device table whose bases differ only in bits 31:12,
+  // so that a move writes DT_BASE_LO alone.
+  localparam bit [45:0] TABLE_COPY_A = 46'h1AE2_916C_1000;
+  localparam bit [45:0] TABLE_COPY_B = 46'h1AE2_909C_4000;
+
+  // Every 8-byte read that is not a level-1 word is a device-entry read,
+  // and it must hit the entry of a checked requester in one of the copies.
+  bit entry_watch = 1'b0;
+  longint entry_reads [bit [45:0]];
+  longint stray_entry_reads = 0;
+
+  always @(posedge clk) begin
+    if (entry_watch && axi_arvalid && axi_arready && axi_arlen == 8'd0 && axi_araddr[45:28] != LEVEL1_LOW[45:28]
+        && axi_araddr[45:28] != LEVEL1_HIGH[45:28]) begin
+      if (entry_reads.exists(axi_araddr)) begin
+        entry_reads[axi_araddr]++;
+      end else begin
+        stray_entry_reads++;
+        dac_tb_env::fail($sformatf("device-entry read at %012x, in neither copy of the table", axi_araddr));
+      end
+    end
+  end
+
+  // DT_BASE_LO alone, posted without waiting for the answer
+  function automatic void post_dt_base_low(bit [45:0] base, bit invalidate);
+    dac_ref_model::dac_tables now;
+    int change = dac_tb_env::edit_begin();
+    int id;
+    now = dac_tb_env::tables();
+    now.dt_base[31:12] = base[31:12];
+    dac_tb_env::edit_end();
+    shadow_dt_low = {base[31:12], 12'($urandom)};
+    id = dac_tb_env::ring_post(3'd0, node_address(12'h010), shadow_dt_low, invalidate ? 0 : change);
+    if (invalidate)
+      id = post_invalidate(INVALIDATE_ALL, 32'($urandom), change);
+  endfunction
+
+  // DT_BASE moves between the two copies every 5 to 80 cycles while both
+  // ports offer misses at the full rate, so that walks start at every
+  // offset from the writes. Each page within 32 KB of an entry holds an
+  // error word at the entry's offset, unless another entry is there, so a
+  // walk that reads a mix of the two bases also ends in BUS_ERROR.
+  task automatic test_base_move();
+    dac_ref_model::dac_tables now;
+    bit [45:0] copies [2] = '{TABLE_COPY_A, TABLE_COPY_B};
+    bit checked [bit [15:0]];
+    bit [45:0] address;
+    longint copy_reads [2] = '{0, 0};
+    longint bus_errors = dac_tb_env::verdict_count[dac_ref_model::FAULT_BUS_ERROR];
+    longint accepted_before = dac_tb_env::accepted[0] + dac_tb_env::accepted[1];
+    longint start = cycle;
+    int moves = 800;
+    int arready_percent = dac_tb_env::axi_arready_percent;
+    bit on_copy_a = 1'b1;
+
+    // both copies, with error words around them
+    move_device_table(TABLE_COPY_B);
+    move_device_table(TABLE_COPY_A);
+    foreach (targets[i])
+      checked[targets[i].rid] = 1'b1;
+    foreach (copies[c])
+      foreach (checked[rid])
+        entry_reads[copies[c] + {27'h0, rid, 3'b000}] = 0;
+    now = dac_tb_env::tables();
+    foreach (copies[c])
+      foreach (checked[rid])
+        for (int page = 0; page <= 16; page++) begin
+          address = copies[c] + {27'h0, rid, 3'b000} + 46'(page * 4096) - 46'h8000;
+          if (!entry_reads.exists(address) && !now.memory.exists(address[45:3]))
+            now.set_failing(address, 1'b1);
+        end
+
+    // misses on both ports at the full rate while the base moves
+    dac_tb_env::axi_arready_percent = 100;
+    dac_tb_env::axi_latency_min = 1;
+    dac_tb_env::axi_latency_max = 4;
+    dac_tb_env::rsp_ready_percent = '{100, 100};
+    entry_watch = 1'b1;
+    for (int move = 0; move < moves; ) begin
+      for (int port = 0; port < 2; port++)
+        while (dac_tb_env::queued_requests(port) < 8)
+          dac_tb_env::push_request(port, $urandom_range(1, 0) ? thrash_request() : random_request(0));
+      wait_cycles($urandom_range(80, 5));
+      if (dac_tb_env::ring_queue.size() < 4) begin
+        on_copy_a = !on_copy_a;
+        post_dt_base_low(on_copy_a ? TABLE_COPY_A : TABLE_COPY_B, $urandom_range(7, 0) == 0);
+        move++;
+      end
+    end
+    wait_answers();
+    wait_ring_idle();
+    entry_watch = 1'b0;
+    dac_tb_env::axi_arready_percent = arready_percent;
+
+    foreach (entry_reads[address])
+      copy_reads[address - TABLE_COPY_A < 46'h8_0000 ? 0 : 1] += entry_reads[address];
+    $display("base move: %0d DT_BASE_LO writes in %0d cycles, %0d checks, %0d entry reads in copy A and %0d in copy B, %0d elsewhere",
+             moves, cycle - start, dac_tb_env::accepted[0] + dac_tb_env::accepted[1] - accepted_before, copy_reads[0],
+             copy_reads[1], stray_entry_reads);
+    if (copy_reads[0] == 0 || copy_reads[1] == 0)
+      dac_tb_env::fail("base move: the walks did not read both copies of the table");
+    if (dac_tb_env::verdict_count[dac_ref_model::FAULT_BUS_ERROR] != bus_errors)
+      dac_tb_env::fail($sformatf("base move: %0d checks were denied BUS_ERROR",
+                                 dac_tb_env::verdict_count[dac_ref_model::FAULT_BUS_ERROR] - bus_errors));
+
+    move_device_table(DT_BASE_STANDARD);
+    drain();
+  endtask
+
   // Fences are written while both ports accept hits at the full rate and
   // misses keep walking, so some fence is taken right after an accept.
   task automatic test_fences();
@@ -2371,6 +2480,135 @@ module dac_tb;
       dac_tb_env::fail("requests written while the core was in reset were not all refused");
   endtask
 
+  // a request for the input buffer of the node
+  function automatic int post_buffered(bit [11:0] offset);
+    if (offset == 12'h040)
+      return post_fence();
+    return dac_tb_env::ring_post(3'd0, node_address(offset), offset == 12'h004 ? 32'h1 : 32'($urandom) | 32'h1, 0);
+  endfunction
+
+  // Four FENCEs fill the list of the node, the first waiting for six checks
+  // whose reads the fabric answers 400 cycles late, and two more requests
+  // wait in its input buffer when rst_n falls for the given number of edges.
+  // With in_reset set, the sixth request is written 60 cycles into the reset,
+  // past the margin of the ring root, and is taken at ring_in then. With
+  // stalled set, ring_out takes nothing from before the reset until well
+  // after it. All six are answered ERROR reason 1, and the writes among them
+  // leave the registers at their reset values.
+  task automatic held_requests_reset(bit [11:0] fifth, bit [11:0] sixth, bit stalled, int edges, bit in_reset);
+    string name = $sformatf("%0d-edge core reset, %03x and %03x buffered", edges, fifth, sixth);
+    bit [11:0] offsets [6] = '{12'h040, 12'h040, 12'h040, 12'h040, fifth, sixth};
+    bit [11:0] written [6] = '{12'h004, 12'h010, 12'h014, 12'h020, 12'h024, 12'h028};
+    int held [6];
+    int later;
+    int id;
+    longint taken;
+    longint start;
+    if (stalled)
+      name = {name, ", ring_out stalled"};
+    if (in_reset)
+      name = {name, ", the last taken in the reset"};
+
+    // six checks that stay outstanding
+    id = post_invalidate(INVALIDATE_ALL, 32'h0, 0);
+    ring_wait(id);
+    dac_tb_env::axi_latency_min = 400;
+    dac_tb_env::axi_latency_max = 400;
+    dac_tb_env::ring_gap_max = 0;
+    push_random(0, 3, 0);
+    push_random(1, 3, 0);
+    wait_requests_sent();
+    wait_cycles(20);
+
+    // four in the list and the rest in the input buffer
+    taken = dac_tb_env::node_requests;
+    for (int i = 0; i < 4; i++)
+      held[i] = post_fence();
+    held[4] = post_buffered(fifth);
+    if (!in_reset)
+      held[5] = post_buffered(sixth);
+    start = cycle;
+    while ((dac_tb_env::ring_queue.size() > 0 || dac_tb_env::ring_sending) && cycle - start < 4000)
+      @(posedge clk);
+    wait_ring_cycles(20);
+    if (dac_tb_env::node_requests - taken != (in_reset ? 5 : 6) || ring_in_ready != in_reset)
+      dac_tb_env::fail($sformatf("%s: the node took %0d requests, ring_in_ready %b", name,
+                                 dac_tb_env::node_requests - taken, ring_in_ready));
+    for (int i = 0; i < (in_reset ? 5 : 6); i++)
+      if (dac_tb_env::ring_state[held[i]] != dac_tb_env::RING_PENDING)
+        dac_tb_env::fail($sformatf("%s: request %0d was answered before the reset", name, i));
+    if (stalled)
+      dac_tb_env::ring_out_ready_percent = 0;
+    wait_ring_cycles(2);
+
+    // rst_n low at exactly that many edges
+    @(posedge clk);
+    #(0.3);
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+      @(posedge clk);
+      if (in_reset && edge_count == 60)
+        held[5] = post_buffered(sixth);
+    end
+    #(0.3);
+    rst_n = 1'b1;
+    if (dac_tb_env::node_requests - taken != 6)
+      dac_tb_env::fail($sformatf("%s: the node took %0d requests by the end of the reset", name,
+                                 dac_tb_env::node_requests - taken));
+    clear_requests();
+    if (stalled) begin
+      wait_ring_cycles(40);
+      dac_tb_env::ring_out_ready_percent = 100;
+    end
+
+    // every request refused
+    foreach (held[i]) begin
+      ring_wait(held[i]);
+      if (dac_tb_env::ring_answer_op[held[i]] != 3'd4 || dac_tb_env::ring_answer_data[held[i]] != 32'd1)
+        dac_tb_env::fail($sformatf("%s: request %0d (%03x) was answered op %0d data %08x", name, i, offsets[i],
+                                   dac_tb_env::ring_answer_op[held[i]], dac_tb_env::ring_answer_data[held[i]]));
+    end
+
+    // registers at their reset values
+    dac_tb_env::axi_latency_min = 3;
+    dac_tb_env::axi_latency_max = 14;
+    foreach (written[i])
+      read_expect(written[i]);
+
+    // tables back, then checks and a fence as usual
+    set_dt_base(world_dt_base, 1'b1);
+    for (int i = 0; i < 5; i++)
+      set_level0(i, level0_standard[i], 1'b0);
+    set_level0(31, level0_standard[31], 1'b1);
+    set_enable(1'b1);
+    dac_tb_env::ring_gap_max = 2;
+    push_random(0, 100, 2);
+    push_random(1, 100, 2);
+    later = post_fence();
+    ring_wait(later);
+    if (!ring_good(later))
+      dac_tb_env::fail($sformatf("%s: a FENCE written after the reset was answered op %0d data %08x", name,
+                                 dac_tb_env::ring_answer_op[later], dac_tb_env::ring_answer_data[later]));
+    wait_answers();
+    wait_ring_idle();
+    settle_faults();
+  endtask
+
+  // requests held by the node at a core reset
+  task automatic test_core_reset_held();
+    longint refused = dac_tb_env::reason1_answers;
+    held_requests_reset(12'h040, 12'h004, 1'b0, 4, 1'b0);
+    held_requests_reset(12'h004, 12'h040, 1'b1, 4, 1'b0);
+    held_requests_reset(12'h024, 12'h040, 1'b0, 1, 1'b0);
+    held_requests_reset(12'h040, 12'h024, 1'b1, 20, 1'b0);
+    held_requests_reset(12'h004, 12'h024, 1'b1, 4, 1'b0);
+    held_requests_reset(12'h040, 12'h004, 1'b1, 150, 1'b1);
+    push_random(0, 300, 2);
+    push_random(1, 300, 2);
+    drain();
+    $display("requests held at a core reset: %0d ERROR reason 1 answers", dac_tb_env::reason1_answers - refused);
+  endtask
+
   // Holds ring_rst_n low for exactly the given number of ring edges, then
   // high for the gap and low again for the second length, if any. A read of
   // ID is posted one edge into the last reset, so it reaches ring_in while
@@ -2631,6 +2869,8 @@ module dac_tb;
   endtask
 
   initial begin
+    string tests [$];
+    int first = 0;
     void'($value$plusargs("test=%s", test_name));
     dac_tb_env::trace = $test$plusargs("trace");
     void'($value$plusargs("errors=%d", dac_tb_env::error_limit));
@@ -2641,20 +2881,31 @@ module dac_tb;
              dac_tb_env::node_id);
     if (dac_ref_cases::run() != 0)
       dac_tb_env::fail("the reference model fails its own cases");
-    start_up(test_name == "core_reset" ? 46'h0 : DT_BASE_STANDARD);
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "misses": test_misses();
-      "invalidates": test_invalidates();
-      "fences": test_fences();
-      "errors": test_errors();
-      "floods": test_floods();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "random": test_random();
-      default: dac_tb_env::fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may name several tests, separated by commas, which run in turn.
+    // Sign-off takes at most twelve runs of the bench.
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    start_up(tests[0] == "core_reset" ? 46'h0 : DT_BASE_STANDARD);
+    foreach (tests[i])
+      case (tests[i])
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "misses": test_misses();
+        "invalidates": test_invalidates();
+        "base_move": test_base_move();
+        "fences": test_fences();
+        "errors": test_errors();
+        "floods": test_floods();
+        "core_reset": test_core_reset();
+        "core_reset_held": test_core_reset_held();
+        "ring_reset": test_ring_reset();
+        "random": test_random();
+        default: dac_tb_env::fail($sformatf("unknown test %s", tests[i]));
+      endcase
     finish_bench();
   end
 

@@ -81,7 +81,7 @@ KLayout, Tcl with tcllib and, for the protocol models only, Rumur.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of CI: the flow through placement, then lock, design, bench, coverage, mutants, placement and goals in one sign-off run on the placed database, the early sign-off run, and the project's own checks |
-| `make bench` | The eleven bench runs on the RTL |
+| `make bench` | The twelve bench runs on the RTL |
 | `make model` | The Murphi models (message protocol, pipeline), each within five minutes; `make model-variants` shows each rejected variant failing, `make model-watch` runs the bench with the fence assertion inside the block |
 | `make place NUM_CORES=8` | Synthesis, floorplan and placement, with the spare cell groups, into `build/dac/` |
 | `make layout NUM_CORES=8` | The flow to GDS, then the hold stage on the routed design |
