@@ -110,7 +110,7 @@ Findings of the first review
      - A macro clock 60 ps late makes every macro input miss hold by about
        70 ps at the fast corner.
      - serious
-     - The macro clock leaf arrives about 25 ps before the registers.
+     - The macro clock leaf arrives about 40 ps before the registers.
      - routed runs: hold at the fast corner and the hold cells on macro
        inputs, none in R5, 19 of 1,321 in R6 with the lead at 27.0 to
        44.6 ps at FF, and none in R8 and R9 with the lead at 25.5 to 49.3 ps
@@ -192,7 +192,9 @@ Cases found later
 
 The fix of S3 had a failing case of its own, found by the gate-level runs of
 ``test=core_reset``. The floorplan had one, found by the hold stage of run
-X1 (F1).
+X1 (F1). The test of S4 held fewer requests than the node can take, which
+left a failing case of its fix (S4a), and the walker's device entry address
+had one of its own (W1).
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +209,34 @@ X1 (F1).
      - With the port gates on the synchronized reset, ``axi_arvalid``
        falls at the second edge that samples ``rst_n`` low, while the fabric,
        which shares ``rst_n``, leaves reset at the first edge that samples it
-       high. A one-cycle pulse while a read is offered and ``axi_arready`` is
-       low leaves the read offered to a fabric out of reset, and the block
-       withdraws it an edge later, which AXI4 forbids.
+       high. A reset of two periods whose changes both fall near an edge can
+       be sampled low at one edge only. If that happens while a read is
+       offered and ``axi_arready`` is low, the read stays offered to a fabric
+       out of reset, and the block withdraws it an edge later, which AXI4
+       forbids.
      - serious
      - ``axi_arvalid`` is also gated by a flip-flop that samples ``rst_n``
        beside the synchronizer, so it is low from the edge after the first
        low sample until the walker's next read. The check and ring ports keep
        the synchronized reset, because their partners need not share it.
-     - ``test=core_reset`` (a one-cycle pulse with a read offered and
-       ``axi_arready`` low); gate simulation of ``test=core_reset``
+     - ``test=core_reset`` (``rst_n`` low at one, two and three edges with a
+       read offered and ``axi_arready`` low); gate simulation of
+       ``test=core_reset``
+   * - S4a
+     - With only the list of four marked for refusal, a request that waits
+       in the node's two-entry input buffer behind a full list, or is taken
+       at ``ring_in`` while the core is in reset, can reach the list after
+       the ring side has seen the reset end. It is then served on the
+       registers just cleared, so a ``FENCE`` is answered ``FENCE_DONE`` and
+       a ``CTRL`` write takes effect, while the requests ahead of them are
+       refused.
+     - serious
+     - Each entry of the input buffer carries a refusal mark, set while the
+       ring side sees the core reset and cleared when a packet is pushed
+       outside it. A marked request is taken into the list as one to refuse
+       and never reaches the request crossing.
+     - ``test=core_reset_held`` (bench run
+       ``test=core_reset_held,base_move``)
    * - F1
      - The ring pins stand on the north edge over pipe 1's context and
        granule tag macros, which reach that edge. Their nets can leave the
@@ -232,3 +252,15 @@ X1 (F1).
        notes, Outline and pins).
      - hold stage of runs R6 and R7 with no router violation (R8 and R9
        needed no hold repair); floorplan check of pin sides
+   * - W1
+     - A walker that takes ``DT_BASE[18:12]`` for the device entry address
+       at the edge that starts a walk and ``DT_BASE[45:19]`` an edge later
+       sends the read to an address in neither the old nor the new device
+       table when a ``DT_BASE_LO`` write falls between the two edges. A walk
+       that then ends in ``BUS_ERROR`` or ``TABLE_ERROR`` answers its check
+       from that read, because such a walk writes no fill and is not tested
+       for staleness.
+     - serious
+     - Both halves of ``DT_BASE`` are taken at the same edge, and the carry
+       of the address joins an edge later.
+     - ``test=base_move`` (bench run ``test=core_reset_held,base_move``)

@@ -294,6 +294,17 @@ A negative setup time means that the input may change after the edge.
      - 182.6
      - 132.7
 
+Resets
+------
+
+``rst_n`` must stay low for at least two periods of ``clk`` each time it
+falls, and the same ``rst_n`` must reset the fabric's end of the AXI link.
+The fabric's flip-flop and two flip-flops of the block sample it
+independently. A shorter pulse can be seen by some of them and missed by
+others, and the fabric and the walker can then disagree about an AXI read
+that was in progress (interface document, Resets). ``ring_rst_n`` has no such
+limit.
+
 Timing models
 -------------
 

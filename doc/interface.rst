@@ -16,7 +16,8 @@ Ports
 -----
 
 All check and AXI ports are synchronous to ``clk``. Ring ports are synchronous
-to ``ring_clk``. Every port is registered inside the block, except that the
+to ``ring_clk``. Either clock may run slower than its rated frequency, in any
+ratio to the other. Every port is registered inside the block, except that the
 ready inputs of output channels (``rsp_ready``, ``axi_arready``,
 ``ring_out_ready``) load the output register directly.
 
@@ -39,7 +40,8 @@ ready inputs of output channels (``rsp_ready``, ``axi_arready``,
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, may change at any time
+     - Core reset, active low, asynchronous, low for at least two periods of
+       ``clk`` (Resets)
    * - ``ring_rst_n``
      - in
      - 1
@@ -195,6 +197,10 @@ Codes 10 to 15 are not used. ``rsp_allow`` is 1 exactly when
 ``rsp_fault`` is 0. Because ranges are aligned to 64 KB and a check never
 crosses 4 KB, the first byte decides the verdict for the whole access.
 
+A check takes ``CTRL.enable`` as it is at its acceptance edge. Every check
+accepted after the ``WRITE_ACK`` of a ``CTRL`` write has left ``ring_out``
+sees the new value.
+
 Timing and order
 ~~~~~~~~~~~~~~~~
 
@@ -211,12 +217,34 @@ while a check with that tag is outstanding on that port.
 Each port accepts one check per cycle while its checks hit and its answers
 are taken at once. ``req_ready`` falls while
 
-* the block is in reset, or clears its caches after reset (about 270 cycles
-  after ``rst_n`` rises),
-* the walker writes a fill, or an invalidate is written (a few cycles each),
+* the block is in reset, or clears its caches after reset (Core reset alone),
+* the walker writes a fill, or an invalidate is written,
 * the miss queue, the answer buffer or the fault-record queue of the port
   could not take every check in flight,
 * the walker is passing the answer of a miss to the port.
+
+A fill or an invalidate stops both ports, whichever port's miss the fill
+serves, for the number of cycles below. A port whose checks all hit therefore
+takes fewer than one check a cycle while the other port's misses are walked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Fill or invalidate
+     - Cycles with ``req_ready`` low
+   * - Fill of a device entry, its range line and a granule word, after a
+       walk that found a valid level-0 entry
+     - 17
+   * - Fill of a device entry and its range line, after a walk that ended
+       in ``NO_RANGE``, ``PERMISSION`` or ``NO_GRANULE``
+     - 14
+   * - Fill of a device that is not valid
+     - 10
+   * - ``INV_DEVICE``, ``INV_GRANULE``
+     - 6
+   * - ``INV_ALL``
+     - 261
 
 ``req_ready`` is driven from a flip-flop, so it may be high while
 ``req_valid`` is low. A check offered while ``req_ready`` is low waits.
@@ -229,7 +257,7 @@ Tables in memory
 ----------------
 
 All table entries are 64-bit little-endian words. Reserved fields are ignored
-on read.
+on read. Table addresses wrap at 2\ :sup:`46`.
 
 Device table
 ~~~~~~~~~~~~
@@ -530,6 +558,7 @@ Registers
      - WO
      - Starts a fence; the written value returns in ``FENCE_DONE``
 
+Bits that the table does not name read as 0, and writes to them are ignored.
 Write-only registers read as 0, and writes to read-only registers are
 acknowledged and have no effect. Other offsets answer ``ERROR`` with reason 2.
 Level-0 entries are all invalid after a core reset.
@@ -543,6 +572,9 @@ invalidate has left ``ring_out`` is judged by the tables as they were when the
 invalidate was written. A check accepted earlier may be judged by the old or
 the new tables. A write to ``DT_BASE_LO``, ``DT_BASE_HI`` or a level-0 entry
 needs an ``INV_ALL`` (or the matching invalidates) after it, in the same way.
+When both halves of ``DT_BASE`` change, a check accepted before the
+``WRITE_ACK`` of the ``INV_ALL`` may also be judged by the table at the base
+that the first write leaves.
 
 ``INV_DEVICE`` of a requester may also drop the cached entry of another
 requester that shares its cache index, and ``INV_GRANULE`` drops the granule
@@ -555,8 +587,8 @@ Fences
 ``FENCE_DONE`` leaves ``ring_out`` only after every check accepted on either
 port before the ``WRITE`` to ``FENCE`` was taken at ``ring_in`` has been
 answered (its answer taken by the bridge). Checks accepted after that may or
-may not be waited for. A fence never completes while a check that it waits for
-sits in a miss queue.
+may not be waited for. Checks that a core reset dropped are not waited for. A
+fence never completes while a check that it waits for sits in a miss queue.
 
 Fault records
 -------------
@@ -599,15 +631,25 @@ other ``FAULT`` packet of this node between them.
 Resets
 ------
 
-Each clock must run while its reset is asserted. Below, the rising edges of a
-clock at which its reset port is sampled low are numbered 0 to n - 1, with n
-at least 1, so edge n is the first edge at which the port is sampled high
-again. Each reset port passes two flip-flops, so the logic behind the ports
-is in reset at edges 2 to n + 1, two or three cycles after the port changes.
-No port accepts a transfer while the logic behind it is in reset:
-``req_ready``, ``rsp_valid`` and ``axi_rready`` are low at edges 2 to n + 1
-of ``clk``, ``axi_arvalid`` at edges 1 to n + 1, and ``ring_in_ready`` and
-``ring_out_valid`` at edges 2 to n + 1 of ``ring_clk``.
+Each clock must run while its reset is asserted. ``rst_n`` must stay low for
+at least two periods of ``clk`` each time it falls, and ``ring_rst_n`` may
+change at any time. Below, the rising edges of a clock at which its reset
+port is sampled low are numbered 0 to n - 1, with n at least 1, so edge n is
+the first edge at which the port is sampled high again. Each reset port
+passes two flip-flops, so the logic behind the ports is in reset at edges 2
+to n + 1, two or three cycles after the port changes. No port accepts a
+transfer while the logic behind it is in reset: ``req_ready``, ``rsp_valid``
+and ``axi_rready`` are low at edges 2 to n + 1 of ``clk``, ``axi_arvalid`` at
+edges 1 to n + 1, and ``ring_in_ready`` and ``ring_out_valid`` at edges 2 to
+n + 1 of ``ring_clk``.
+
+``rst_n`` is sampled at every edge by three flip-flops, each of which resolves
+a change near the edge on its own: the fabric's, the first stage of the core
+synchronizer and the flip-flop that gates ``axi_arvalid``. The edge numbers
+above are those of the synchronizer. Where ``rst_n`` changes near an edge, the
+other two may number the edges at that end of the reset one earlier or later.
+Because ``rst_n`` stays low for two periods, all three sample it low at one
+edge at least, and at one edge in common.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -615,13 +657,20 @@ Core reset alone
 Checks accepted at edge 1 or earlier that have not been answered are dropped
 without an answer, and an answer that the bridge has not taken by edge 1 is
 withdrawn at edge 2. The bridge must not wait for them. Registers return to
-their reset values, level-0 entries become invalid and fault records not yet
-sent are lost. After edge n + 1 the block clears all its caches before
-``req_ready`` rises, about 270 cycles of ``clk``.
+their reset values and level-0 entries become invalid. After edge n + 1 the
+block clears all its caches, and the first check can be accepted at edge
+n + 264, 263 cycles after edge n + 1.
 
-The fabric's end of the AXI link is reset by the same ``rst_n``, so it is in
-reset at edges 0 to n - 1 and out of reset from edge n. For every n the read
-channel keeps the reset rules of AXI4:
+Fault records that the node has not sent when it sees the core reset are
+lost, with two exceptions. A record whose first word has left ``ring_out`` is
+completed, and at most one more record that the node already holds is still
+sent, whole and before any later record. While ``ring_out`` is stalled, they
+may leave long after the reset.
+
+The fabric's end of the AXI link is reset by the same ``rst_n``. In the table
+below, edges are numbered as the fabric samples ``rst_n``, so it is in reset
+at edges 0 to n - 1 and out of reset from edge n. For every reset that keeps
+the limit of two periods, the read channel keeps the reset rules of AXI4:
 
 .. list-table::
    :header-rows: 1
@@ -630,48 +679,57 @@ channel keeps the reset rules of AXI4:
    * - Edge
      - Read channel
    * - 0
-     - ``axi_arvalid`` is as it was before the reset. The fabric is in reset
-       at this edge and takes no read.
+     - ``axi_arvalid`` may still be as it was before the reset. The fabric is
+       in reset at this edge and takes no read.
    * - 1 to n - 1
-     - ``axi_arvalid`` is low while the fabric is in reset.
+     - ``axi_arvalid`` is low while the fabric is in reset, except at edge 1
+       when the flip-flop that gates it sampled ``rst_n`` high at edge 0.
    * - n
      - ``axi_arvalid`` is low at the fabric's first edge out of reset.
    * - n + 1 and later
-     - ``axi_arvalid`` stays low until the walker, out of reset from edge
-       n + 2, issues its next read, which needs a check accepted after the
-       cache clear.
+     - ``axi_arvalid`` stays low until the walker issues its next read, which
+       needs a check accepted after the cache clear.
 
 A read that was offered and not taken before edge 0 ends with the fabric's
 reset and is not offered again. A read offered at an edge at which ``rst_n``
 is high is held with its address unchanged until it is taken, unless a later
 edge samples ``rst_n`` low. Reads that the fabric took before edge 0 are lost
 with its reset, and their data is not awaited. ``axi_rready`` may still be
-high at edges 0 and 1, while the fabric is in reset or has no read left to
-answer, and AXI4 sets no rule for it there. AXI4 also asks for
-``axi_arvalid`` to be low during reset. It can be high only at edge 0, the
-edge that first samples the reset, as with any master whose reset is
-synchronous.
+high at edges 0 and 1, and at edge 2 when the synchronizer sampled ``rst_n``
+high at edge 0, while the fabric is in reset or has no read left to answer.
+AXI4 sets no rule for it there. AXI4 also asks for ``axi_arvalid`` to be low
+during reset. It can be high only at edge 0, the edge that first samples the
+reset, as with any master whose reset is synchronous, and at edge 1 in the
+case that the table names.
 
-The ring node keeps forwarding packets meanwhile. It answers every request
-addressed to it with ``ERROR`` reason 1 until the core is out of reset, and
-every request that it took earlier and has not yet answered, a fence too, is
-answered with ``ERROR`` reason 1 once the core reset is seen.
+The ring node keeps forwarding packets meanwhile. Once it sees the core
+reset, it answers with ``ERROR`` reason 1 every request that it took earlier
+and has not yet answered, a fence too, unless the answer was already leaving
+the node. It answers in the same way every request that it takes until it
+has seen the end of the reset. The node learns of the reset and of its end
+through the reset handshake (specification, Clocks, resets and test), so a
+request taken up to 4 periods of ``ring_clk`` plus 10 periods of ``clk``
+after edge n + 1 may still be refused (32 ns at the rated clocks). Every
+request taken later is served.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 The node forwards nothing while the ring is in reset. Requests that it had
 taken lose their answers, and fault records already in the crossing to the
-ring are lost. Registers, caches and checks are not affected. Fault records
-made meanwhile wait in the core, and when they cannot be stored the ports stop
-accepting checks until the ring is out of reset.
+ring are lost. Packets that the node holds for other nodes are lost too, and
+a write that it had taken may or may not take effect. Registers, caches and
+checks are not affected. Fault records made meanwhile wait in the core, and
+when they cannot be stored the ports stop accepting checks until the ring is
+out of reset.
 
 Test mode
 ---------
 
 ``scan_en`` and ``test_mode`` must be low in functional use. With
 ``test_mode`` high the reset ports act on the logic directly, without the
-synchronizers, so the logic is in reset at edges 0 to n - 1 and
-``axi_arvalid`` is low at every edge at which ``rst_n`` is low. With
-``scan_en`` high every flip-flop shifts from its chain's ``scan_in`` towards
-``scan_out``.
+synchronizers, so the logic is in reset at edges 0 to n - 1,
+``axi_arvalid`` is low at every edge at which ``rst_n`` is low, and the first
+check after a core reset can be accepted at edge n + 262, 263 cycles after
+edge n - 1. With ``scan_en`` high every flip-flop shifts from its chain's
+``scan_in`` towards ``scan_out``.

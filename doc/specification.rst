@@ -51,7 +51,7 @@ SRAMs, clock gates and synchronizers stand behind the wrappers
 ``dac_sram_256x64``, ``dac_sram_256x32``, ``dac_sram_32x46``,
 ``dac_clock_gate``, ``dac_sync``, ``dac_reset_sync``, ``dac_reset_sample``
 and ``dac_cdc_fifo``.
-The miss queue depth ``MISS_QUEUE_DEPTH`` (8 to 20, default 16) is the only
+The miss queue depth ``MISS_QUEUE_DEPTH`` (8 to 20, default 20) is the only
 sizing parameter.
 
 Caches
@@ -296,6 +296,11 @@ The window opens when the walker takes the check from its miss queue, before
 its first read address is issued. The walker sees each invalidate before any
 grant that follows it.
 
+When a walk starts, the walker takes both halves of ``DT_BASE`` at the same
+edge, and the carry of the device entry address joins an edge later. A write
+of ``DT_BASE_LO`` or ``DT_BASE_HI`` therefore sends the read to the old table
+or to the new one, never to an address in neither.
+
 Fence and invalidate unit
 -------------------------
 
@@ -341,10 +346,19 @@ the core in one asynchronous FIFO and answers and fault records come back in
 another. The registers live on the core side.
 
 The ring side keeps a list of the requests that it has taken and not yet
-answered (at most four). When it sees the core enter reset it answers each of
-them with ``ERROR`` reason 1, in order, and while the core stays in reset it
-answers new requests the same way. A request whose answer it has already taken
-from the crossing keeps that answer.
+answered (at most four). Packets wait in a two-entry input buffer until they
+are forwarded or, for a request to the node, taken into the list. When the
+ring side sees the core enter reset it answers each request of the list with
+``ERROR`` reason 1, in order, and while the core stays in reset it answers new
+requests the same way. A request whose answer it has already taken from the
+crossing keeps that answer.
+
+Each entry of the input buffer carries a refusal mark. The mark is set while
+the ring side sees the core reset, and cleared when a packet is pushed into
+the entry outside that time. A marked request is taken into the list as one
+to refuse and never reaches the request crossing, so a request that waited in
+the buffer during the reset, or was taken at ``ring_in`` then, is refused
+however late it reaches the list.
 
 Fault records leave each pipe's queue in order. The two queues take turns
 into the crossing, and answers to requests go first.
@@ -354,7 +368,7 @@ Clocks, resets and test
 
 ``clk`` is balanced over all core registers. The macro clock pins are taken off
 the tree during clock tree synthesis and joined to a leaf that arrives about
-25 ps before the registers, which gives the macros' 50 ps hold time about 15 ps
+40 ps before the registers, which gives the macros' 50 ps hold time about 15 ps
 of slack at the fast corner without hold buffers. The ring domain has its own
 small tree.
 
@@ -436,20 +450,26 @@ flip-flops have no asynchronous one. The synchronized reset also gates every
 ready and valid output after its flip-flop. While ``test_mode`` is high the
 synchronizer is bypassed and the reset port acts directly.
 
-``axi_arvalid`` is also gated by a flip-flop that samples ``rst_n`` beside
-the core synchronizer (``dac_reset_sample``), one edge ahead of the
-synchronized reset, because the fabric shares ``rst_n`` and leaves reset at
-the first edge that samples it high. Without this gate a one-cycle pulse
-would leave a pending read offered to a fabric out of reset and withdraw it
-an edge later. The flip-flop is kept out of the two-flop chain, and
-synthesis is told not to merge it into the first stage. It may go metastable
-only when ``rst_n`` changes near an edge. When ``rst_n`` falls, it reaches no
-other flip-flop, only ``axi_arvalid``, which the fabric samples at the next
-edge while ``rst_n`` holds it in reset. When ``rst_n`` rises, the
-synchronized reset still holds the gate low. The check and ring ports keep
-the synchronized reset alone, because their partners need not share the
-reset, and the interface document (Resets) states which of their transfers a
-reset drops.
+``axi_arvalid`` is also gated by a flip-flop that samples ``rst_n`` beside the
+core synchronizer (``dac_reset_sample``), one edge ahead of the synchronized
+reset, because the fabric shares ``rst_n`` and leaves reset at the first edge
+that samples it high. ``rst_n`` stays low for at least two periods of ``clk``,
+but where both of its changes fall near an edge the fabric can still sample it
+low at one edge only, and that edge can be the first at which the synchronizer
+samples it low. Without the gate such a reset would leave a pending read
+offered to a fabric out of reset and withdraw it an edge later. The flip-flop
+is kept out of the two-flop chain, and synthesis is told not to merge it into
+the first stage. It may go metastable only when ``rst_n`` changes near an
+edge. When ``rst_n`` falls, a metastable value reaches no other flip-flop,
+only ``axi_arvalid``, which the fabric samples at the next edge, while
+``rst_n`` still holds it in reset. When ``rst_n`` rises, the synchronized
+reset still holds the gate low. The fabric, the synchronizer and this
+flip-flop all sample ``rst_n`` low at one edge in common, so ``axi_arvalid``
+is low from the fabric's first edge out of reset at the latest, and the
+synchronized reset clears the walker's read before the gate opens again. The
+check and ring ports keep the synchronized reset alone, because their partners
+need not share the reset, and the interface document (Resets) states which of
+their transfers a reset drops.
 
 Each domain raises a flag while it is in reset. The other domain echoes the
 flag back through a two-flop synchronizer, and the flag falls only after the
@@ -698,8 +718,10 @@ Budgets
      - 2.5 ns input and output delay on ``ring_clk``
    * - Port driver and load
      - ``BUFx4_ASAP7_75t_R``, 5 fF unless stated
-   * - Crossings, resets, ``ring_id``
+   * - Crossings and ``rst_n``
      - one ``clk`` period as a maximum delay, no hold check
+   * - ``ring_rst_n`` and ``ring_id``
+     - one ``ring_clk`` period as a maximum delay, no hold check
    * - Corners
      - SS for setup and hold, FF for hold, TT for power
    * - Size

@@ -58,7 +58,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core_reset_sample.sample"]
 modes = ["func"]
-reason = "one flip-flop beside the core reset synchronizer samples the port for the axi_arvalid gate alone, an edge ahead of the synchronized reset, so that a one-cycle reset never withdraws a read from the fabric, which shares rst_n; its metastability reaches no other flip-flop, and the fabric samples axi_arvalid at the next edge while rst_n holds it in reset"
+reason = "one flip-flop beside the core reset synchronizer samples the port for the axi_arvalid gate alone, an edge ahead of the synchronized reset, so that a reset that the fabric, which shares rst_n, samples low at one edge only never leaves a read offered to it out of reset; rst_n stays low for at least two clk periods (interface document, Resets), so when it falls the metastability of this flip-flop reaches only axi_arvalid, which the fabric samples at the next edge while rst_n still holds it in reset, and when it rises the synchronized reset holds the gate low"
 
 [[crossing]]
 scheme = "reset"
