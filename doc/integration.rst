@@ -6,10 +6,10 @@ the I/O bridge of two root ports and a stop of the coherent fabric. This
 document lists what the SoC must provide and what it must not assume. Ports,
 registers and tables are in the interface document.
 
-The figures below come from run R13, the clean rebuild of release 1.3, with
+The figures below come from run R14, the clean rebuild of release 1.4, with
 its sign-off run and its ``make views``, unless a sentence names another run.
-The committed views are the ones that run E2 built from the same flow, and
-R13 rebuilt them byte for byte. Both runs are recorded in Runs.
+The committed views are the ones that run E3 built from the same flow, and
+R14 rebuilt them byte for byte. Both runs are recorded in Runs.
 
 Outline and pins
 ----------------
@@ -140,17 +140,17 @@ under it at points 2 um apart along each strap. If the SoC's bumps stand
 elsewhere, the figures below do not hold and the analysis must be repeated
 with the SoC's bump positions.
 
-Run R13 gives a static drop inside the block, from the bumps to the cells,
-of 13.4 mV on ``VDD`` (1.91%) and 15.0 mV on ``VSS`` (2.15%) of 0.70 V at TT,
-with the 80.7 mW of the workload below. The limit of 3% per rail is shared
+Run R14 gives a static drop inside the block, from the bumps to the cells,
+of 13.4 mV on ``VDD`` (1.92%) and 15.0 mV on ``VSS`` (2.14%) of 0.70 V at TT,
+with the 80.6 mW of the workload below. The limit of 3% per rail is shared
 between the levels, since their drops add, so the SoC's grid and package may
-add at most 1.09% (7.6 mV) on ``VDD`` and 0.85% (6.0 mV) on ``VSS`` to one
+add at most 1.08% (7.6 mV) on ``VDD`` and 0.86% (6.0 mV) on ``VSS`` to one
 copy's supply at this current. These figures are estimates, because the
 macros' power comes from their typical-only views and the specification's
 full-load figures.
 
 Power at TT on the bench's sustained workload (two checks per cycle on hits)
-in run R13, for one copy, the spare cells included:
+in run R14, for one copy, the spare cells included:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ in run R13, for one copy, the spare cells included:
    * - Part
      - Power (mW)
    * - Total
-     - 80.7
+     - 80.6
    * - SRAM macros (estimate, typical-only views)
      - 73.1
    * - Clock network
@@ -178,8 +178,8 @@ Clocks and port timing
 ``clk`` (850 MHz) and ``ring_clk`` (200 MHz) come from the SoC and are
 asynchronous to each other. Each has its own tree inside the block. Port
 budgets count from the mean clock arrival at the block's registers, and the
-registers on port paths lie within 12.9 ps of that mean (sign-off's port
-skew in run R13, limit 58.8 ps).
+registers on port paths lie within 21.4 ps of that mean (sign-off's port
+skew in run R14, limit 58.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -189,13 +189,13 @@ skew in run R13, limit 58.8 ps).
      - at TT (ps)
      - at FF (ps)
    * - ``clk``
-     - 366.2
-     - 260.2
-     - 201.3
+     - 350.0
+     - 249.1
+     - 193.1
    * - ``ring_clk``
-     - 161.0
-     - 112.7
-     - 85.8
+     - 162.9
+     - 114.1
+     - 86.8
 
 The SoC's tree must therefore reach each copy's ``clk`` and ``ring_clk`` pins
 this much earlier than the registers of the bridge, the fabric stop and the
@@ -221,7 +221,7 @@ clock pins.
 
 Seen from the clock edge at the block's own clock pin, the port paths need
 the following, with the OCV derates (the model check of ``make views`` in
-run R13).
+run R14).
 A negative setup time means that the input may change after the edge.
 
 .. list-table::
@@ -235,64 +235,64 @@ A negative setup time means that the input may change after the edge.
      - Earliest output (ps)
    * - SS
      - ``check0_*``
-     - 154.4
-     - 272.2
-     - 814.7
-     - 449.9
+     - 166.6
+     - 263.0
+     - 853.4
+     - 418.2
    * - SS
      - ``check1_*``
-     - 147.1
-     - 284.4
-     - 843.3
-     - 448.8
+     - 186.9
+     - 264.5
+     - 837.3
+     - 431.6
    * - SS
      - ``axi_*``
-     - -111.1
-     - 262.0
-     - 792.0
-     - 435.8
+     - -110.1
+     - 254.3
+     - 691.1
+     - 414.8
    * - SS
      - ``ring_in_*``
-     - 283.2
-     - 93.8
-     - 358.8
-     - 259.4
+     - 283.9
+     - 97.6
+     - 359.1
+     - 254.4
    * - SS
      - ``ring_out_*``
-     - 362.7
-     - 60.9
-     - 356.1
-     - 247.1
+     - 377.0
+     - 78.3
+     - 360.0
+     - 250.5
    * - FF
      - ``check0_*``
-     - 69.1
-     - 163.2
-     - 456.6
-     - 250.4
+     - 77.1
+     - 155.7
+     - 476.7
+     - 233.8
    * - FF
      - ``check1_*``
-     - 65.3
-     - 165.0
-     - 477.3
-     - 251.5
+     - 97.5
+     - 155.2
+     - 459.3
+     - 240.9
    * - FF
      - ``axi_*``
-     - -83.3
-     - 161.4
-     - 466.6
-     - 243.7
+     - -84.0
+     - 152.7
+     - 375.8
+     - 233.4
    * - FF
      - ``ring_in_*``
-     - 158.3
-     - 54.1
-     - 185.1
-     - 138.5
+     - 150.1
+     - 57.3
+     - 186.9
+     - 136.9
    * - FF
      - ``ring_out_*``
-     - 204.5
-     - 35.5
-     - 182.6
-     - 132.7
+     - 223.2
+     - 43.2
+     - 185.8
+     - 135.2
 
 Resets
 ------
@@ -454,67 +454,67 @@ an input setup 10 ps smaller (``check0_req_valid``), a late output arc 10 ps
 earlier (``axi_rready``) and the ``shift`` arc of ``scan_out[0]`` removed,
 and needs each to fail at every corner.
 
-The largest differences of the check in run R13, model slack less block
+The largest differences of the check in run R14, model slack less block
 slack in ps, by size, for each port group, mode and corner (``-``: no such
 arc), as the check prints them:
 
 .. code-block:: text
 
    corner mode  group         in_setup     in_hold in_setup_40  in_hold_40   out_setup    out_hold ports
-   SS     func  check0_          +0.00       +0.00       +0.00       +0.01       +0.00       +0.00   101
-   SS     func  check1_          +0.00       +0.00       -0.01       +0.00       +0.00       +0.00   101
-   SS     func  axi_             -0.01       +0.01       +0.00       -0.01       +0.00       +0.00   185
-   SS     func  ring_in_         +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   SS     func  check0_          +0.00       -0.01       +0.00       +0.00       +0.00       +0.00   101
+   SS     func  check1_          +0.00       +0.00       +0.00       +0.01       +0.01       +0.00   101
+   SS     func  axi_             +0.00       +0.01       +0.00       +0.01       +0.00       +0.00   185
+   SS     func  ring_in_         +0.00       +0.00       +0.00       +0.01       +0.00       +0.00    53
    SS     func  ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    SS     func  ring_id          +0.00           -       +0.00           -           -           -     4
    SS     func  ring_rst_n       +0.00           -       +0.00           -           -           -     1
    SS     func  rst_n            +0.00           -       +0.00           -           -           -     1
-   SS     func  scan_in          +0.00       +0.00       -0.01       +0.00           -           -    16
+   SS     func  scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
    SS     func  scan_out             -           -           -           -       +0.00       +0.00    16
-   SS     shift check0_          +0.00       +0.00       +0.00       +0.01       +0.00       +0.00   101
-   SS     shift check1_          +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   101
-   SS     shift axi_             -0.01       +0.01       +0.00       -0.01       +0.00       +0.00   185
-   SS     shift ring_in_         +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
-   SS     shift ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
+   SS     shift check0_          +0.00       -0.01       +0.00       +0.00       +0.00       +0.00   101
+   SS     shift check1_          -0.01       +0.00       +0.00       +0.01       +0.00       +0.00   101
+   SS     shift axi_             +0.00       +0.01       +0.00       +0.01       +0.00       +0.00   185
+   SS     shift ring_in_         +0.00       +0.00       +0.00       +0.01       +0.00       +0.00    53
+   SS     shift ring_out_        +0.00       +0.00       +0.00       +0.00       -0.01       +0.00    53
    SS     shift ring_id          +0.00           -       +0.00           -           -           -     4
    SS     shift ring_rst_n       +0.00           -       +0.00           -           -           -     1
    SS     shift rst_n            +0.00           -       +0.00           -           -           -     1
    SS     shift scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
    SS     shift scan_out             -           -           -           -       +0.00       +0.00    16
-   TT     func  check0_          +0.00       +0.01       -0.01       +0.01       +0.00       +0.00   101
-   TT     func  check1_          +0.00       +0.00       +0.00       +0.01       -0.01       +0.00   101
-   TT     func  axi_             +0.00       +0.01       -0.01       -0.01       -0.01       +0.00   185
+   TT     func  check0_          +0.00       +0.00       +0.00       +0.00       +0.00       -0.01   101
+   TT     func  check1_          -0.01       +0.00       +0.00       +0.00       +0.00       +0.00   101
+   TT     func  axi_             +0.00       -0.01       +0.00       +0.00       +0.00       +0.00   185
    TT     func  ring_in_         +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    TT     func  ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    TT     func  ring_id          +0.00           -       +0.00           -           -           -     4
    TT     func  ring_rst_n       +0.00           -       +0.00           -           -           -     1
    TT     func  rst_n            +0.00           -       +0.00           -           -           -     1
-   TT     func  scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
+   TT     func  scan_in          +0.00       +0.00       -0.01       +0.00           -           -    16
    TT     func  scan_out             -           -           -           -       +0.00       +0.00    16
-   TT     shift check0_          +0.00       +0.01       +0.00       +0.01       +0.00       +0.00   101
-   TT     shift check1_          +0.00       +0.00       -0.01       +0.01       +0.00       +0.00   101
-   TT     shift axi_             +0.00       +0.01       +0.00       -0.01       +0.00       +0.00   185
+   TT     shift check0_          +0.00       +0.00       +0.00       +0.00       +0.00       -0.01   101
+   TT     shift check1_          +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   101
+   TT     shift axi_             +0.00       -0.01       +0.00       +0.00       +0.00       +0.00   185
    TT     shift ring_in_         +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    TT     shift ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
-   TT     shift ring_id          -0.01           -       +0.00           -           -           -     4
+   TT     shift ring_id          +0.00           -       +0.00           -           -           -     4
    TT     shift ring_rst_n       +0.00           -       +0.00           -           -           -     1
    TT     shift rst_n            +0.00           -       +0.00           -           -           -     1
    TT     shift scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
    TT     shift scan_out             -           -           -           -       +0.00       +0.00    16
    FF     func  check0_          +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   101
-   FF     func  check1_          +0.00       +0.01       +0.00       +0.01       +0.00       +0.00   101
-   FF     func  axi_             -0.01       -0.01       +0.00       -0.01       +0.00       +0.00   185
-   FF     func  ring_in_         +0.00       -0.01       +0.00       +0.00       +0.00       +0.00    53
+   FF     func  check1_          +0.00       +0.00       -0.01       +0.00       +0.00       +0.00   101
+   FF     func  axi_             -0.01       +0.00       -0.01       +0.01       +0.00       +0.00   185
+   FF     func  ring_in_         +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    FF     func  ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    FF     func  ring_id          +0.00           -       +0.00           -           -           -     4
    FF     func  ring_rst_n       +0.00           -       +0.00           -           -           -     1
    FF     func  rst_n            +0.00           -       +0.00           -           -           -     1
    FF     func  scan_in          +0.00       +0.00       +0.00       +0.00           -           -    16
-   FF     func  scan_out             -           -           -           -       +0.00       +0.00    16
+   FF     func  scan_out             -           -           -           -       -0.01       +0.00    16
    FF     shift check0_          +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   101
-   FF     shift check1_          +0.00       +0.01       +0.00       +0.01       +0.00       +0.00   101
-   FF     shift axi_             +0.00       -0.01       +0.00       -0.01       +0.00       +0.00   185
-   FF     shift ring_in_         +0.00       -0.01       +0.00       +0.00       +0.00       +0.00    53
+   FF     shift check1_          +0.00       +0.00       +0.00       +0.00       +0.00       +0.00   101
+   FF     shift axi_             +0.00       +0.00       +0.00       +0.01       +0.00       +0.00   185
+   FF     shift ring_in_         +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    FF     shift ring_out_        +0.00       +0.00       +0.00       +0.00       +0.00       +0.00    53
    FF     shift ring_id          +0.00           -       +0.00           -           -           -     4
    FF     shift ring_rst_n       +0.00           -       +0.00           -           -           -     1

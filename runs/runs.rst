@@ -263,10 +263,30 @@ runs that decided something follow the table.
      - 0 (sign-off)
      - 35,251 (sign-off)
      - 5,929 (sign-off)
+   * - E3
+     - ``aa57777`` (RTL) with the bench of ``10b560d``, working build
+     - layout, views and whole sign-off run with ``--record``, every check but ``rebuilt`` passed (the views of release 1.3)
+     - +78.8 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 34,813 (sign-off)
+     - 5,910 (sign-off)
+   * - R14
+     - ``6b957ff``
+     - full rebuild from an empty build folder, whole sign-off and release run, ``SIGNOFF PASS`` with 29 checks, ``rebuilt`` 13 of 13, every own check passing; release run 30 checks, ``record`` 18 of 18; final netlist as E3's
+     - +78.8 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 34,813 (sign-off)
+     - 5,910 (sign-off)
 
 Whole sign-off runs were made on R1 (S1, record below), on R2, R2-H1 and
 R2-H2 (in the R2 record). R2-H1 has 40 hold cells off the approved list, and
-R2-H2 repeats its hold stage with the list. The figures of R13 are in signoff.csv, and E2 gave the same; R9's and R12's were equal. R5's
+R2-H2 repeats its hold stage with the list. The figures of R14 are in signoff.csv, and E3 gave the same; R9's and R12's were equal, as were E2's and R13's. R5's
 equal R4's. C2 reworks the scan chains and stops at global routing. E1
 was judged by sign-off timing alone.
 
@@ -293,3 +313,4 @@ Records
    r8_release
    r12_release
    r13_release
+   r14_release

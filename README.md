@@ -10,22 +10,23 @@ clock. The block is closed flat on the ASAP7 kit at 850 MHz at the slow corner
 
 ![Routed design](runs/dac_routed.png)
 
-Release 1.3 is commit `0d23de4`. Run R13 was a clean clone of it with an
-empty build folder. It ran `make signoff NUM_CORES=8`, which gave
+Release 1.4 is commit `6b957ff`. Run R14 was a clean clone of it with
+an empty build folder. It ran `make signoff NUM_CORES=8`, which gave
 `SIGNOFF PASS` in both modes (`func` and `shift`) at every corner with
-29 checks passed, `rebuilt` 13 of 13, and every own check passing, the
-spare cell check among them. `signoff run signoff/dac.toml --release` then
-passed with 30 checks ([record of E2 and R13](runs/r13_release.rst)).
-Release 1.3 adds 32 groups of spare cells to the base layers for
-metal-only fixes, and cuts the hold buffers from 2,932 to 2,063. Releases
-1.2 (commit `f1cf0b1`), 1.1 (commit `f3d9efb`) and 1.0 (commit `990238a`)
-stay buildable as they are. The open items are listed under Release 1.3
-below.
+29 checks passed, `rebuilt` 13 of 13, and every own check passing.
+`signoff run signoff/dac.toml --release` then passed with 30 checks
+([record of E3 and R14](runs/r14_release.rst)). Release 1.4 mends two
+functional faults, requests held in the ring node's input buffer at a core
+reset and the walker's device entry address, and is a new layout of the
+mended RTL. Releases 1.3 (commit `0d23de4`), 1.2 (commit `f1cf0b1`), 1.1
+(commit `f3d9efb`) and 1.0 (commit `990238a`) stay buildable as they are.
+The open items are listed under Release 1.4 below.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `6d3dcd4`. A later RTL change needs a reason
-from a report, a review finding or a failing test. The outline was set from
+The RTL is frozen as of commit `aa57777`, which mends two faults that a
+bench run showed (Release 1.4). A later RTL change needs a reason from a
+report, a review finding or a failing test. The outline was set from
 the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Figure | Value |
@@ -39,36 +40,36 @@ the synthesized areas at 50% starting utilization and about 1.4 to 1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz | +53.0 ps, worst of both modes and every corner (R12: +85.4) | R13 |
-| Hold at SS, TT and FF | met | +1.9 ps worst (FF) (R12: +5.8) | R13 |
-| Clock slew at TT | at most 60 ps | 43.5 ps on registers, 32.0 on clock gates, 29.5 on macros (clock report) | R13 |
-| Port skew of `clk` | at most 58.8 ps | 12.9 ps (R12: 16.0) | R13 |
-| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 61.5 ps, 366.2 ps (R12: 59.5, 360.1); 38.3 ps skew at FF | R13 |
-| Hold buffers (clock report) | at most 2,459 aimed at, half of the first routed runs' 4,918 | 2,063 (R12: 2,932), 1,081 of them on input ports | R13 |
-| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R13 |
-| Static IR drop at the bumps | at most 3% per rail | 1.91% VDD, 2.15% VSS | R13 |
-| Power, workload at TT | reported | 80.7 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R13 |
+| Core clock, setup at SS | 850 MHz | +78.8 ps, worst of both modes and every corner (R13: +53.0) | R14 |
+| Hold at SS, TT and FF | met | +4.1 ps worst (FF) (R13: +1.9) | R14 |
+| Clock slew at TT | at most 60 ps | 46.7 ps on registers, 30.2 on clock gates, 29.5 on macros (clock report) | R14 |
+| Port skew of `clk` | at most 58.8 ps | 21.4 ps (R13: 12.9) | R14 |
+| Register skew and mean insertion of `clk` at SS (clock report) | about 60 ps skew aimed at | 58.5 ps, 350.0 ps (R13: 61.5, 366.2); 32.5 ps skew at FF | R14 |
+| Hold buffers (clock report) | at most 2,459 aimed at, half of the first routed runs' 4,918 | 1,696 (R13: 2,063), 824 of them on input ports | R14 |
+| Routing | no violation, every third M7 track free | 0 router violations, 0 DRC markers beyond a stock block's, no metal on the 1,110 reserved tracks | R14 |
+| Static IR drop at the bumps | at most 3% per rail | 1.92% VDD, 2.14% VSS | R14 |
+| Power, workload at TT | reported | 80.6 mW (macros 73.1 mW, an estimate on typical-only SRAM views) | R14 |
 | Hit checks, both ports | 2,000 per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 6 cycles | 6 | bench `test=workload` |
-| Coverage, lines and branches | at least 90% | 99.4%, 98.7% | R13 |
-| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R13 |
-| Gate-level bench | every run passes | every run passes on both netlists from every start | R13 |
-| Placed instances | about 50,000 | 35,251 with 645 spare and 32 tie cells; 34,574 without them (R12: 35,410) | R13 |
-| SRAM macros | 19 | 19 | R13 |
-| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R13 |
-| Cells on the approved list | all, spares included | all | R13 |
-| SLVT share | at most 25% | 0.3% (106 cells) | R13 |
-| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R13 |
-| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,511 flip-flops, the 69 spares among them) passes | R13 |
-| Data slew | at most 320 ps | 262.1 ps at SS | R13 |
-| Timing models against the routed block, OCV included, early and late | within 5 ps in `func`, at most 5 ps optimistic in `shift`, at every port and corner | 0.01 ps at most in both modes (R9's models: up to 36.4 ps optimistic on input setup with OCV, 26.0 on input hold, 284.9 on output hold) | R13 |
-| Spare cells | groups within reach of every cell, 1 to 2% of the placed instances | 32 groups, 645 spares (1.8%), every cell with signal pins within 27.5 um of a complete group (30 um allowed) | R13 |
-| Cell area | reported | 5,929.0 um2 with the spares, 5,839.8 without (R12: 5,893.4; R5: 5,861.9) | R13 |
-| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed; release run 30 | R13 |
+| Coverage, lines and branches | at least 90% | 99.4%, 98.8% | R14 |
+| Mutants, all and control | at least 85% and 70% | 100%, 95% (the control survivor only changes the order in which the level-0 clear writes its 32 zero entries) | R14 |
+| Gate-level bench | every run passes | every run passes on both netlists from every start | R14 |
+| Placed instances | about 50,000 | 34,813 with 645 spare and 32 tie cells; 34,136 without them (R13: 35,251) | R14 |
+| SRAM macros | 19 | 19 | R14 |
+| Die area | at most 32,909 um2 (outline of the RTL freeze) | 32,908.7 um2 | R14 |
+| Cells on the approved list | all, spares included | all | R14 |
+| SLVT share | at most 25% | 0.4% (123 cells) | R14 |
+| Utilization at the floorplan | 50% | 52.6% (floorplan check, 45 to 55) | R14 |
+| Scan chains | at most 1,000 flip-flops, one clock each | 16 chains, each starting and ending at its ports; shift through all 16 (8,540 flip-flops, the 69 spares among them) passes | R14 |
+| Data slew | at most 320 ps | 285.2 ps at SS | R14 |
+| Timing models against the routed block, OCV included, early and late | within 5 ps in `func`, at most 5 ps optimistic in `shift`, at every port and corner | 0.01 ps at most in both modes (R9's models: up to 36.4 ps optimistic on input setup with OCV, 26.0 on input hold, 284.9 on output hold) | R14 |
+| Spare cells | groups within reach of every cell, 1 to 2% of the placed instances | 32 groups, 645 spares (1.9%), every cell with signal pins within 27.5 um of a complete group (30 um allowed) | R14 |
+| Cell area | reported | 5,909.6 um2 with the spares, 5,820.5 without (R13: 5,929.0) | R14 |
+| Sign-off | `SIGNOFF PASS` in both modes | `SIGNOFF PASS`, 29 checks passed; release run 30 | R14 |
 
-Figures marked R13 come from `make signoff NUM_CORES=8` on a clean clone of
-commit `0d23de4` (record of E2 and R13). E2, the same
-flow in the working build, gave the same final netlist and figures. Runs are
+Figures marked R14 come from `make signoff NUM_CORES=8` on a clean clone of
+commit `6b957ff` (record of E3 and R14). E3, the same flow in the
+working build, gave the same final netlist and figures. Runs are
 recorded in [runs/runs.rst](runs/runs.rst), and the figures of the last
 whole run in [runs/signoff.csv](runs/signoff.csv).
 
@@ -127,15 +128,87 @@ which mode, and what the models leave out, with sizes. The model check of
 `make views` times every port of each pair against the routed block in both
 modes at every corner, OCV included.
 
+## Release 1.4
+
+Release 1.4 is commit `6b957ff`, whose clean rebuild R14 gave
+`SIGNOFF PASS` in the sign-off run and in the release run, with every own
+check passing. It mends two functional faults of 1.3 in the RTL (frozen
+at `aa57777`), adds a bench run that fails on each before its mend, and
+lays the block out again with the flow, constraints, outline, pin sides
+and limits of 1.3 (record of E3 and R14,
+[runs/r14_release.rst](runs/r14_release.rst)).
+
+Changed against 1.3:
+
+- Ring node (specification, Ring node). Each entry of the input buffer
+  carries a refusal mark, set while the ring side sees the core reset.
+  A request that waited there, or was taken at `ring_in` during the
+  reset, is answered `ERROR` reason 1 however late it reaches the list.
+  In 1.3 such a request was served after the reset: a `FENCE` completed
+  for checks that the reset had dropped, and a `CTRL` write took effect
+  on the cleared registers.
+- Walker (specification, Stale walks). Both halves of `DT_BASE` are
+  taken at the edge that starts a walk. In 1.3 a `DT_BASE_LO` write one
+  cycle into a walk sent the device entry read to an address in neither
+  table.
+- Bench. The twelfth run, `test=core_reset_held,base_move`, holds six
+  requests in the node at core resets of 1 to 150 edges with `ring_out`
+  flowing or stalled, and moves `DT_BASE` 800 times between two copies of
+  the device table while both ports miss, with error words around both
+  copies. It fails on the RTL of 1.3 and passes on 1.4's.
+- Documents. The interface gives the read value of unnamed register
+  bits, when `CTRL.enable` is sampled, the wrap of table addresses at
+  2^46, the cycles that fills and invalidates stop the ports, the first
+  check after a core reset (edge n + 264), the fault records and
+  requests that a core reset leaves, and what a ring reset loses.
+  `rst_n` must stay low for at least two periods of `clk` (interface,
+  Resets; integration notes, Resets), and the crossing waiver of the
+  reset sample flip-flop gives that limit as its reason.
+- Layout. The walker's mend needs 27 flip-flops with a load enable, more
+  than the spare groups could give near the walker, so 1.4 is a new run
+  of the whole flow, not a metal-only fix on 1.3's routed design. The
+  dry run of a metal-only fix, `make spare-dry-run` with
+  `eco/spare_dry_run.tcl` and `eco/dry_run.toml`, stays outside the build
+  and CI. It ran at commit `8d04189` on R13's routed design and at
+  `6b957ff` on E3's, where it passed the frozen check with 2 nets
+  rerouted and no cell added, removed, resized or moved.
+
+| Figure | R13 (1.3) | R14 (1.4) |
+|---|---|---|
+| Scan flip-flops (69 spares among them) | 8,511 | 8,540 |
+| Placed instances | 35,251 | 34,813 (34,136 without spares and ties) |
+| Cell area | 5,929.0 um2 | 5,909.6 um2 (5,820.5 without spares and ties) |
+| Hold buffers, of them on input ports | 2,063, 1,081 | 1,696, 824 |
+| Setup at SS, hold at FF | +53.0 ps, +1.9 ps | +78.8 ps, +4.1 ps |
+
+Open in 1.4:
+
+- A hand-made mutant of the node's `take` without its `head_refuse` term
+  survives the bench. It only delays a refused request by about one ring
+  cycle, and the interface sets no time for an `ERROR` answer.
+- `test=base_move` answers only 100 to 130 checks while the base moves,
+  since each move makes the walk in progress stale.
+- The interface's new figures for fills, invalidates, the cache clear and
+  the refusal window after a core reset were measured in simulations that
+  are not in the tree. The two-period limit on `rst_n` rests on reasoning,
+  since no simulation shows metastability, and the bench's core reset
+  tests still pulse `rst_n` for one edge.
+- The new core reset test restores the tables with the same seven lines
+  as five older tests of the bench, which the duplicates tool lists.
+- The items of 1.3 on the dry run, the spare check, crosstalk, the model
+  check's table points, power and IR drop on typical-only SRAM views,
+  control mutant 91 and the two same-shape pairs that the duplicates tool
+  lists stand.
+
 ## Release 1.3
 
 Release 1.3 is commit `0d23de4`, whose clean rebuild R13 gave
 `SIGNOFF PASS` in the sign-off run and in the release run, with every own
-check passing. It is the last revision of the base layers: a later
-functional change is to be made in metal alone, on the spare cells that it
-adds. The RTL (frozen at `6d3dcd4`), the bench, `design.json`, the
-constraints, the outline and the limits are release 1.2's, and so are the
-pin sides and the LEF (record of E2 and R13,
+check passing. It adds spare cells to the base layers, so that a later
+functional change can be made in metal alone. The RTL (frozen at
+`6d3dcd4`), the bench, `design.json`, the constraints, the outline and
+the limits are release 1.2's, and so are the pin sides and the LEF
+(record of E2 and R13,
 [runs/r13_release.rst](runs/r13_release.rst)).
 
 ![Placed spare groups](runs/dac_spares.png)
